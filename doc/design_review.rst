@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each row below is a fault that was shown with a concrete failing case, the
+fix that the design carries, and the test or run that must show the fix
+working. The last two rows came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LTE-M from an always-valid source: the last symbol of a subframe fills
+       the free bank early, waits most of the previous symbol, and the
+       decision leaves about 760 cycles after the last RE, against 512.
+     - high
+     - The intake accepts a symbol's last RE inside a window only when the
+       lanes are within N + 4 issues of finishing the current symbol.
+     - bench run workload (FIGURE decision_cycles against the limit);
+       runs paced and nbiot
+   * - R2
+     - AXI read with axi_rready held high: with nothing but buffers between
+       port and flip-flop, rvalid cannot fall after the handshake and the
+       master takes the beat twice. The B channel fails alike.
+     - high
+     - Outputs come from flip-flops; axi_rready and axi_bready drive the hold
+       enables of the R and B output registers.
+     - bench run axi (ready held high, held low, random)
+   * - R3
+     - The accumulate stage (16:1 read of 48 bits, saturating add, write
+       fan-out) misses the SG13G2 slow corner by about 0.2 ns.
+     - high
+     - The next slot's bank entry is prefetched in L6, so L7 holds a 2:1
+       select and the add; every stage is held to about 16 SG13G2 levels.
+     - placed timing at the slow corner on both kits
+   * - R4
+     - A window of one subframe, or odd subframe counts: the combiner squares
+       only at the second subframe of a pair, so no decision leaves.
+     - high
+     - At the first subframe of a pair the combiner reports a provisional
+       energy that is not stored.
+     - bench run absence (maximum durations 1 and 3, detection at count 1)
+   * - R5
+     - A reset of one domain during a START toggle: a core reset re-fires the
+       last command, an AXI reset fires a phantom one, and an AXI reset
+       clears the configuration under a running window.
+     - high
+     - While either reset is asserted the receiving side follows the toggle
+       and fires nothing; the core copies its configuration at START.
+     - bench runs reset_core and reset_axi (reset in each cycle of the
+       transfer, AXI reset mid-window)
+   * - R6
+     - rst_axi_n falls shortly after an edge; synchronously reset ready and
+       valid flip-flops stay high to the next edge and a handshake completes
+       into a slave in reset.
+     - medium
+     - Every ready and valid output is forced low by its domain reset, which
+       is the same timed reset that clears the logic behind the port (see
+       R12), so a port never accepts while its logic is in reset.
+     - bench runs reset_core and reset_axi (several phases between edges,
+       valid held)
+   * - R7
+     - Full-scale REs matched at -135 degrees saturate both pair-sum
+       components at -2^23; the energy term is then exactly 2^32 and wraps
+       to 0 in 32 bits.
+     - medium
+     - The term is clamped to 2^32 - 1 before the saturating add.
+     - bench run saturation, bit-exact against the model
+   * - R8
+     - The next subframe enters the free bank and the noise sum before the
+       previous one is decided, so the decision uses the wrong noise and
+       count.
+     - medium
+     - A subframe record (noise, count, error) closes at the subframe's end
+       and travels in order to the detector.
+     - bench run workload (every decision and the noise read-back)
+   * - R9
+     - SG13G2 area: about 9,000 scan flip-flops of 63.5 um2 give about
+       790,000 um2, not 650,000.
+     - medium
+     - The outline is recomputed from the first synthesis.
+     - cell area and utilization at the trial floorplan
+   * - R10
+     - clk_axi (about 800 sinks at the center) against clk_core (about 8,500
+       sinks along the die): 150 ps apart in insertion, so every crossing bit
+       needs hold buffers and setup loses the difference.
+     - medium
+     - Both trees are balanced to the same insertion at the crossing
+       registers; the clock script reports the difference at every corner.
+     - clock script on the first clock tree; hold at the fast corner
+   * - R11
+     - LANES = 3 gives 11 slots and 264 cycles per LTE-M symbol, against 256;
+       four lanes at two-lane speed would still meet a fixed bound of 384.
+     - low
+     - LANES is 2 or 4; the limits hold symbol cycles times lanes to 768,
+       with the lane count read from a register.
+     - bench run workload (FIGURE lanes, FIGURE symbol_cycles)
+   * - R12
+     - Only the AXI domain is reset while the core runs, just after a START
+       toggle. The asynchronously cleared synchronizer output reaches the
+       core's toggle receiver in the setup window of a clk_core edge, so some
+       configuration-copy registers take the command and others do not. The
+       same holds for re_ready, which would fall at an arbitrary time.
+     - high
+     - Two ordinary flip-flops on the domain's clock follow the
+       asynchronously cleared pair, and every internal, cross-domain and
+       port-gating use takes the reset from them, so assertion is timed too.
+       The minimum reset length covers the two extra edges.
+     - bench run reset_axi (reset in each cycle of a START transfer and at
+       several phases); crossings check of the sign-off command
+   * - R13
+     - Software starts a window while the FFT sends the middle of a
+       subframe. If the next symbol were taken as symbol 0, the Gold state
+       and the symbol count would stay misaligned for the whole window, and a
+       WUS that is present would be reported absent.
+     - high
+     - Outside a window the intake accepts and discards REs but tracks the
+       markers; a window opens at the first RE of a subframe, and after a
+       core reset the intake discards through the first re_subframe_last.
+     - bench run nbiot (case late_start), bench run reset_core
