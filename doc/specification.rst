@@ -88,13 +88,17 @@ An accepted RE breaks the framing when its markers differ from its position:
 The intake is *aligned* once it has accepted an RE with ``re_subframe_last``
 set. After a core reset it is not aligned, and it accepts and discards REs
 until that happens. A framing error sets ``IRQ_STATUS.STREAM_ERROR``, discards
-the offending RE, and makes the intake not aligned again. The framing is
-checked only while the intake is aligned, and the RE that aligns it is never
-an error.
+the offending RE, and makes the intake not aligned again. The offending RE
+never aligns the intake, even when it carries ``re_subframe_last``. The
+framing is checked only while the intake is aligned, and the RE that aligns
+it is never an error.
 
-Mode changes take effect when the core receives START (see below). If the new
-mode differs from the mode in use, the intake also becomes not aligned, because
-the RE count of the current symbol no longer fits.
+While no window is pending or open, the intake frames the stream with the
+live ``CONFIG.MODE``. Inside a window it uses the copy taken at START. When the
+mode in use changes (a write to CONFIG while idle, an AXI reset while idle, or
+a START whose copy differs), the intake becomes not aligned, because the RE
+count of the current symbol no longer fits. Software therefore writes CONFIG
+before the subframe that precedes the window.
 
 Detection window
 ----------------
@@ -249,7 +253,8 @@ decision.
 
 A subframe with a framing error gives the decision error as soon as the
 subframes before it are decided. Its REs after the error are discarded, and it
-writes no energy.
+writes no energy. The error decision reports the count c of that subframe,
+and ``BEST_ENERGY`` and ``NOISE`` read 0 after it.
 
 Throughput and latency
 ----------------------
