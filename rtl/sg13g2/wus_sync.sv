@@ -1,0 +1,16 @@
+// Two-stage synchronizer for SG13G2
+
+module wus_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q     <= first;
+  end
+
+endmodule
