@@ -1,0 +1,81 @@
+# Tricot-WUS flow
+
+LEVEL ?= wus_asap7
+THREADS ?= 4
+LEVELS = wus_asap7 wus_sg13g2
+
+KIT_wus_asap7 = asap7
+KIT_wus_sg13g2 = sg13g2
+KIT = $(KIT_$(LEVEL))
+OUT = build/$(LEVEL)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+PYTHON ?= python3
+
+export LEVEL KIT OUT THREADS
+export TMPDIR = /tmp
+
+.PHONY: synth scan floorplan pdn place place-all check-floorplan FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+synth: $(OUT)/synth.v
+scan: $(OUT)/1_scan.odb
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+
+place-all:
+	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+
+check-floorplan: $(OUT)/4_place.odb
+	$(OPENROAD) -python scripts/check_floorplan $(OUT)/4_place.odb flow/$(KIT).tcl
+
+# Rewrite a stage's digest only when the content of its inputs changes, so
+# that a fresh checkout with new file dates reruns nothing.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+SETTINGS = flow/$(KIT).tcl
+SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
+STAGE_TOOLS = flow/open.tcl $(SETTINGS)
+
+# synthesis
+$(OUT)/synth.digest: $(wildcard rtl/*.sv rtl/$(KIT)/*.sv) flow/synth.tcl flow/abc.script $(SETTINGS) FORCE
+	$(digest)
+
+$(OUT)/synth.v: $(OUT)/synth.digest
+	$(YOSYS) -q -l $(OUT)/synth.log -c flow/synth.tcl
+	cat $(OUT)/synth.stat
+
+# scan flip-flops
+$(OUT)/scan.digest: $(OUT)/synth.v flow/scan.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/1_scan.odb: $(OUT)/scan.digest
+	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
+
+# floorplan
+$(OUT)/floorplan.digest: $(OUT)/1_scan.odb flow/floorplan.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/2_floorplan.odb: $(OUT)/floorplan.digest
+	$(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl
+
+# power grid
+$(OUT)/pdn.digest: $(OUT)/2_floorplan.odb flow/pdn.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/3_pdn.odb: $(OUT)/pdn.digest
+	$(OPENROAD) -log $(OUT)/pdn.log flow/pdn.tcl
+
+# placement
+$(OUT)/place.digest: $(OUT)/3_pdn.odb flow/place.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/4_place.odb: $(OUT)/place.digest
+	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl

@@ -1,0 +1,12 @@
+# Tricot-WUS on ASAP7, functional mode
+
+# clocks
+create_clock -name clk_core -period 1017.25 [get_ports clk_core]
+create_clock -name clk_axi -period 2034.5 [get_ports clk_axi]
+
+# test controls
+# Hold scan enable and scan mode low, because the tester drives them only in shift.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/wus_asap7.sdc

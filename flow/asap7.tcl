@@ -1,0 +1,72 @@
+# ASAP7 settings
+
+set kit asap7
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+proc asap7_libs {corner flavours} {
+  set files {}
+  foreach flavour $flavours {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::lib_dir/asap7sc7p5t_[format $group $flavour $corner]
+    }
+  }
+  return $files
+}
+
+# corners
+set slow_libs [asap7_libs SS {RVT LVT SLVT}]
+set fast_libs [asap7_libs FF {RVT LVT SLVT}]
+set typical_libs [asap7_libs TT {RVT LVT SLVT}]
+
+# synthesis
+set lanes 2
+set synth_libs [asap7_libs SS {RVT LVT}]
+set flop_libs [asap7_libs SS {LVT}]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set abc_driver BUFx2_ASAP7_75t_R
+set abc_load 3.9
+set abc_period 1017
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set pass_buffer {BUFx2_ASAP7_75t_R A Y}
+
+# scan
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_pin SE
+set scan_input_pin SI
+set scan_output_pin QN
+set async_flops {DFFASRHQNx1_ASAP7_75t_*}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.58
+set aspect_ratio 6.0
+set core_margin 1.08
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set track_settings $platform/openRoad/make_tracks.tcl
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set row_height 0.27
+set supply_pin_layer M9
+
+# placement and routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set place_density 0.65
+set rc_settings $platform/setRC.tcl
+set buffer_cell BUFx2_ASAP7_75t_R
+set resizer_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* DFFASRHQN*}

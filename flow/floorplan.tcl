@@ -1,0 +1,132 @@
+# Floorplan
+
+source flow/open.tcl
+read_db $out/1_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the cell area, scan flip-flops included
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Size the core for the planned utilization and the die for its outline
+# ratio: (ratio * height - 2 * margin) * (height - 2 * margin) = core area.
+set core_area [expr {$cell_area / $utilization}]
+set a $aspect_ratio
+set m $core_margin
+set die_height [expr {((2 * $a + 2) * $m + sqrt(pow((2 * $a + 2) * $m, 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+set rows [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [expr {double([$found getWidth]) / $dbu}]
+  }
+}
+set core_width [expr {ceil(($a * ($core_height + 2 * $m) - 2 * $m) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $m}]
+puts [format "Cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+source $track_settings
+
+# Split the core into columns from west to east: a west end for clock,
+# reset and scan entry, the western lanes, the center units and the
+# eastern lanes, each as wide as its share of the cell area.
+proc group_area {block patterns} {
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  return $area
+}
+
+set center_patterns {u_intake.* u_noise.* u_sequencer.* u_detector.* u_axi_slave.* u_regs.*}
+set columns {}
+for {set lane 0} {$lane < $lanes / 2} {incr lane} {
+  lappend columns lane_$lane [list u_lane_$lane.*]
+}
+lappend columns center $center_patterns
+for {set lane [expr {$lanes / 2}]} {$lane < $lanes} {incr lane} {
+  lappend columns lane_$lane [list u_lane_$lane.*]
+}
+
+set west_share 0.03
+set grouped_area 0.0
+dict for {name patterns} $columns {
+  dict set column_area $name [group_area $block $patterns]
+  set grouped_area [expr {$grouped_area + [dict get $column_area $name]}]
+}
+set x [expr {$m + $west_share * $core_width}]
+dict for {name patterns} $columns {
+  set width [expr {(1 - $west_share) * $core_width * [dict get $column_area $name] / $grouped_area}]
+  set x_end [expr {$x + $width}]
+  dict set column_span $name [list $x $x_end]
+  puts [format "Column %-8s %8.1f um2  x %.2f to %.2f um" $name [dict get $column_area $name] $x $x_end]
+
+  # Fence the column's instances
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($m * $dbu)}] \
+    [expr {round($x_end * $dbu)}] [expr {round(($m + $core_height) * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "column $name matches no instance"
+  }
+  set x $x_end
+}
+
+# Place pins by interface: the RE stream on the south edge and the AXI,
+# decision and interrupt ports on the north edge, both over the center
+# column; clock, reset and scan on the west edge.
+proc ports_matching {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "no port matches $patterns"
+  }
+  return $names
+}
+
+lassign [dict get $column_span center] center_west center_east
+set center_range [format "%.3f-%.3f" $center_west $center_east]
+set_io_pin_constraint -region bottom:$center_range -pin_names [ports_matching $block {re_*}]
+set_io_pin_constraint -region top:$center_range -pin_names [ports_matching $block {axi_* dec_* irq}]
+set_io_pin_constraint -region left:* -pin_names [ports_matching $block {clk_* rst_* scan_*}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Insert tap cells
+if {$tap_cell ne ""} {
+  tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+}
+
+write_db $out/2_floorplan.odb

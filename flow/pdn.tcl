@@ -1,0 +1,61 @@
+# Power grid
+
+source flow/open.tcl
+read_db $out/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Connect every cell to the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+
+if {$kit eq "asap7"} {
+  # Rails on M1 and M2
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+  # Straps on M5 and M6
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+  # Straps on M8 along the long axis and on M9 across it. M6 and M8 both
+  # run east to west, so narrow M7 straps under the M9 straps join them.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+
+  # Connect the layers. The cut pitches keep the vias between M6 and M7 and
+  # between M8 and M9 as far apart as the deck wants.
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+} else {
+  # Rails on Metal1
+  add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
+
+  # Straps on Metal5 along the long axis and on TopMetal1 across it. Each
+  # Metal5 strap lies midway between two rails, because one over a rail
+  # blocks the via stacks that join the rails below it to TopMetal1.
+  add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 2.38 -pitch 37.8 -offset 8.75
+  add_pdn_stripe -grid core -layer TopMetal1 -width 3.6 -spacing 3.6 -pitch 50.4 -offset 13.6
+
+  # Connect the layers
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
+pdngen
+
+check_supplies $block
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/3_pdn.odb

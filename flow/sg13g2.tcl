@@ -1,0 +1,57 @@
+# SG13G2 settings
+
+set kit sg13g2
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# libraries
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+
+# corners
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typical_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+
+# synthesis
+set lanes 2
+set synth_libs $slow_libs
+set flop_libs $slow_libs
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr* sg13g2_dllrq*}
+set abc_driver sg13g2_buf_4
+set abc_load 6.0
+set abc_period 5425
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_2 A X}
+
+# scan
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_pin SCE
+set scan_input_pin SCD
+set scan_output_pin Q
+set async_flops {sg13g2_dfrbp_*}
+
+# floorplan
+set site CoreSite
+set utilization 0.58
+set aspect_ratio 4.0
+set core_margin 10.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set track_settings $platform/make_tracks.tcl
+set tap_cell {}
+set tap_distance 0
+
+# power grid
+set rail_width 0.44
+set row_height 3.78
+set supply_pin_layer TopMetal1
+
+# placement and routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set min_clock_layer Metal2
+set place_density 0.65
+set rc_settings $platform/setRC.tcl
+set buffer_cell sg13g2_buf_2
+set resizer_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
