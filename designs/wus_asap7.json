@@ -1,0 +1,73 @@
+{
+  "top": "wus_top",
+  "files": [
+    "rtl/asap7/wus_sync.sv",
+    "rtl/asap7/wus_reset_sync.sv",
+    "rtl/asap7/wus_clock_gate.sv",
+    "rtl/wus_sincos.sv",
+    "rtl/wus_refgen.sv",
+    "rtl/wus_rotator.sv",
+    "rtl/wus_combiner.sv",
+    "rtl/wus_lane.sv",
+    "rtl/wus_intake.sv",
+    "rtl/wus_noise.sv",
+    "rtl/wus_sequencer.sv",
+    "rtl/wus_detector.sv",
+    "rtl/wus_regs.sv",
+    "rtl/wus_axi_slave.sv",
+    "rtl/wus_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wus_tb",
+    "files": [
+      "tb/wus_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wus_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wus_asap7_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

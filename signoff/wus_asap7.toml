@@ -1,0 +1,67 @@
+# Tricot-WUS on ASAP7
+include = "signoff/wus_asap7.limits.toml"
+design = "designs/wus_asap7.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/wus_asap7/synth.v"
+odb = "build/wus_asap7/6_final.odb"
+gds = "build/wus_asap7/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wus_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wus_asap7_shift.sdc"]
+
+# boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# port budgets in shift, as in func
+[[timing.port]]
+name = "re_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.915]
+output_ns = [0.0, 0.915]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches the chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, so the tester drives each domain's reset directly"
