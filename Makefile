@@ -30,7 +30,7 @@ place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
 
 check-floorplan: $(OUT)/4_place.odb
-	$(OPENROAD) -python scripts/check_floorplan $(OUT)/4_place.odb flow/$(KIT).tcl
+	$(OPENROAD) scripts/check_floorplan.tcl
 
 # Rewrite a stage's digest only when the content of its inputs changes, so
 # that a fresh checkout with new file dates reruns nothing.

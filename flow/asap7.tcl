@@ -51,6 +51,7 @@ set site asap7sc7p5t
 set utilization 0.58
 set aspect_ratio 6.0
 set core_margin 1.08
+set pin_sides {bottom {re_*} top {axi_* dec_* irq} left {clk_* rst_* scan_*}}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set track_settings $platform/openRoad/make_tracks.tcl

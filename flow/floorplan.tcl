@@ -118,10 +118,13 @@ proc ports_matching {block patterns} {
 }
 
 lassign [dict get $column_span center] center_west center_east
-set center_range [format "%.3f-%.3f" $center_west $center_east]
-set_io_pin_constraint -region bottom:$center_range -pin_names [ports_matching $block {re_*}]
-set_io_pin_constraint -region top:$center_range -pin_names [ports_matching $block {axi_* dec_* irq}]
-set_io_pin_constraint -region left:* -pin_names [ports_matching $block {clk_* rst_* scan_*}]
+dict for {side patterns} $pin_sides {
+  set range *
+  if {$side eq "top" || $side eq "bottom"} {
+    set range [format "%.3f-%.3f" $center_west $center_east]
+  }
+  set_io_pin_constraint -region $side:$range -pin_names [ports_matching $block $patterns]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Insert tap cells

@@ -36,6 +36,7 @@ set site CoreSite
 set utilization 0.58
 set aspect_ratio 4.0
 set core_margin 10.0
+set pin_sides {bottom {re_*} top {axi_* dec_* irq} left {clk_* rst_* scan_*}}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set track_settings $platform/make_tracks.tcl

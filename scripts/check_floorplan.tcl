@@ -1,0 +1,162 @@
+# Floorplan and scan check
+
+source flow/open.tcl
+set database $out/4_place.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc report_check {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    incr failures
+  }
+}
+
+# Measure utilization as cell area over core area, leaving out taps and fill
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match "CORE_WELLTAP" [$master getType]] || [$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set measured [expr {$cell_area / $core_area}]
+
+# Allow the core to start at the planned utilization and placement repair
+# to add up to 10 points
+set within [expr {$measured >= $utilization - 0.01 && $measured <= $utilization + 0.10}]
+report_check utilization $within [format "%.1f%% of a %.1f um2 core, planned %.0f%%" \
+  [expr {100 * $measured}] $core_area [expr {100 * $utilization}]]
+
+# Find each port's edge from its pin shapes
+set die [$block getDieArea]
+set misplaced {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set planned ""
+  dict for {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set planned $side
+      }
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edges {}
+      if {[$box xMin] <= [$die xMin]} { lappend edges left }
+      if {[$box xMax] >= [$die xMax]} { lappend edges right }
+      if {[$box yMin] <= [$die yMin]} { lappend edges bottom }
+      if {[$box yMax] >= [$die yMax]} { lappend edges top }
+      if {$planned eq "" || $planned ni $edges} {
+        lappend misplaced "[$bterm getName] on {$edges}, planned {$planned}"
+      }
+    }
+  }
+  incr ports
+}
+report_check pin_sides [expr {![llength $misplaced]}] \
+  "[expr {$ports - [llength $misplaced]}] of $ports ports on their planned edges [join [lrange $misplaced 0 4] {; }]"
+
+# Hold the routing layers to the locked top layer
+set limits [open signoff/$level.limits.toml]
+regexp {top_layer = "(\w+)"} [read $limits] -> top_layer
+close $limits
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set max_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend above "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
+      if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
+        lappend above "net [$net getName] on $layer_name"
+      }
+    }
+  }
+}
+report_check routing_layers [expr {$max_level <= $top_level && ![llength $above]}] \
+  "signal routing up to $max_routing_layer, locked top $top_layer [join [lrange $above 0 4] {; }]"
+
+# Keep TopMetal2 empty on SG13G2
+if {[$tech findLayer TopMetal2] ne "NULL"} {
+  set shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          incr shapes
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+          incr shapes
+        }
+      }
+    }
+  }
+  report_check top_metal_2 [expr {$shapes == 0}] "$shapes shapes on TopMetal2"
+}
+
+# Require scan flip-flops everywhere but in the reset synchronizers
+set flops 0
+set plain {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master_name [[$inst getMaster] getName]
+  incr flops
+  if {[$inst findITerm $scan_enable_pin] ne "NULL"} {
+    continue
+  }
+  set synchronizer 0
+  foreach pattern $async_flops {
+    if {[string match $pattern $master_name]} {
+      set synchronizer 1
+    }
+  }
+  if {!$synchronizer} {
+    lappend plain "[$inst getName] ($master_name)"
+  }
+}
+report_check scan [expr {$flops > 0 && ![llength $plain]}] \
+  "[llength $plain] of $flops flip-flops without scan outside the reset synchronizers [join [lrange $plain 0 4] {; }]"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed on $database"
+  exit 1
+}
+puts "check_floorplan: every check passed on $database"
