@@ -219,3 +219,185 @@ the end of the stream so that the good subframes behind the error are seen to
 give no decision. A stream that stops inside a subframe leaves the next
 case's preamble to realign the intake, which sets
 ``IRQ_STATUS.STREAM_ERROR``.
+
+Testbench
+---------
+
+The self-checking testbench ``tb/wus_tb.sv`` (top module ``wus_tb``) drives
+``wus_top`` through its ports only, plays the cases above, and compares
+everything that the block reports with them. It is built by Verilator with
+``--binary --timing`` and runs from the project's root, once for each test::
+
+   verilator --binary --timing -Wno-fatal --top-module wus_tb <RTL files> tb/wus_tb.sv
+   obj_dir/Vwus_tb +test=workload +period_ns=1.01725
+
+``+period_ns`` sets the clk_core period (1.01725 for ASAP7, 5.42534 for
+SG13G2). clk_axi runs at twice that period with its rising edges on those of
+clk_core. The bench drives every input a fifth of a clk_core period after an
+edge and samples the outputs at the edge. Each run prints one line per case or
+phase, ends with a ``SUMMARY`` line that counts what it checked, and then
+prints ``BENCH PASS``. The first mismatch stops the run with ``BENCH FAIL``, the
+case, the decision index, and the expected and received values. A watchdog
+stops any run that passes one million clk_core cycles.
+
+Case playback
+~~~~~~~~~~~~~
+
+For each case the bench writes CONFIG, FREQ, ROOT and THRESHOLD, offers the
+REs before START_AT, writes START, and waits until ``STATUS.BUSY`` reads 1. It
+also checks that ``STATUS.ALIGNED`` reads 1 at that point, and that BUSY is set
+in every read issued at least six clk_core cycles after the START write was
+accepted. It then offers the rest of the stream up to LAST, and beyond LAST
+until the final decision has been seen and a subframe has ended, so that the
+intake stays aligned for the next case. CONFIG is written before the preamble,
+so a change of mode never delays the window.
+
+At every ``dec_valid`` the bench compares ``dec_status``, ``dec_group`` and
+``dec_offset`` with the case, and measures the clk_core cycles from the
+acceptance of that window subframe's last RE. It then reads ``IRQ_STATUS`` until
+the decision's flags are set (DECISION, WINDOW_END for a closing decision,
+STREAM_ERROR for an error), reads DECISION, BEST_ENERGY and NOISE, and clears
+the flags. After the final decision it reads all 32 ENERGY registers. It then
+waits one symbol's processing plus 160 cycles past the last RE it offered, and
+checks that no further decision came and that BUSY reads 0.
+
+Monitors run through every run. They check that an R or B beat stays on the
+port with the same data until its handshake, that each read gives exactly one
+R beat and each write exactly one B beat, that no second transfer is accepted
+while one is outstanding, that ``irq`` stays low while IRQ_ENABLE is 0, and that
+the ``dec_`` fields hold from one decision to the next.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it checks
+   * - ``workload``
+     - ltem_workload
+     - An always-valid source after START. Every decision and the energies.
+       Prints the three figures below and requires every steady-state symbol
+       interval to equal SLOTS·N and every decision latency to stay within
+       SLOTS·N + 128.
+   * - ``paced``
+     - ltem_paced
+     - A fixed-seed random source: valid about five cycles in eight, dropped
+       without a handshake, and gaps of up to 600 cycles.
+   * - ``nbiot``
+     - nbiot, late_start
+     - NB-IoT decisions. In late_start, START comes 70 REs into a subframe and
+       the decisions match only if the window opens at OPEN_AT.
+   * - ``groups``
+     - the 32 group cases
+     - Played back to back, every fifth from the paced source. Each detects
+       its own group and offset at c = 1, with every energy.
+   * - ``absence``
+     - absence_early, duration_1, duration_3, detect_count_1
+     - Early absence, windows of one and three subframes, detection at c = 1.
+       In a replay of duration_3, new CONFIG, FREQ, THRESHOLD and a START
+       written during the window change nothing. In another replay, STOP
+       after the first decision makes the second absent and closes the window.
+       STOP, and START with STOP, change nothing while idle and cancel a
+       pending window without a decision.
+   * - ``saturation``
+     - saturation
+     - The clamped term and saturated energies, bit for bit.
+   * - ``errors``
+     - stream_error_symbol, stream_error_subframe, detect_count_1
+     - The error decision with STREAM_ERROR set, no decision from the good
+       subframes behind the error, ALIGNED set again after them, and a
+       correct detection in the next case.
+   * - ``axi``
+     - none
+     - Reset value of every register. Every WSTRB pattern on every read-write
+       register, with random bits 1 and 0 of the address. Read-only registers
+       and CTRL with byte 0 disabled ignore writes and answer OKAY. All 957
+       unmapped words answer SLVERR and read 0. A read and a write accepted
+       at one edge, with AW, W or both arriving first, give the old value.
+       Ready is held high, held low for 12 cycles, or random, and AW and W
+       arrive in either order or together.
+   * - ``irq``
+     - duration_3, detect_count_1
+     - STREAM_ERROR from a framing error outside a window. DECISION and
+       WINDOW_END from every decision. Masking by IRQ_ENABLE, the level, and
+       write-1-to-clear, including with byte 0 disabled. ``irq`` follows each
+       write within three clk_core cycles of its B response. A
+       write-1-to-clear of STREAM_ERROR is swept from 6 cycles before to 16
+       cycles after the framing error.
+   * - ``reset_core``
+     - nbiot, group cases
+     - The core reset at its minimum length inside a window, with the source
+       still offering. At 10, 50 and 90 percent of the period after an edge,
+       with ``re_valid`` held. After random traffic. At 0 to 5 clk_core cycles
+       after the START write's acceptance, each followed by a full case. A
+       1,200-cycle reset during which the energies, DECISION, BEST_ENERGY and
+       NOISE answer SLVERR with 0, STATUS.CORE_RESET reads 1, the other
+       registers keep their values, and START is answered OKAY and lost.
+   * - ``reset_axi``
+     - nbiot, group cases
+     - The AXI reset at its minimum length at 10, 45 and 90 percent of the
+       AXI period, with a read and a write waiting for their responses and
+       with AR, AW and W held, and ``irq`` high before it. Two AXI resets
+       inside an NB-IoT window, the second held across a decision whose flags
+       must be lost. The reset falling from 4 cycles before to 6 cycles after
+       the START write's planned acceptance. AXI resets after odd and even
+       numbers of START and STOP writes, with no window and with a pending
+       one.
+   * - ``reset_both``
+     - nbiot
+     - Both resets at the AXI minimum length inside a window, at three
+       phases with every request held, and after random traffic, then a full
+       case.
+
+Every reset is checked at the ports as the interface specification gives
+it. ``re_ready``, ``dec_valid``, every AXI ready and valid, and ``irq`` (for the
+AXI reset) are low at every edge from the third after the port falls to the
+fourth after it rises. Requests held through the reset are accepted at the
+fifth. A read issued so that it is accepted in the first AXI cycle after a
+core reset ends gets OKAY and 0. After each reset the bench checks the
+registers, the energies and BUSY, and the next case must decide bit for bit.
+
+Figures
+~~~~~~~
+
+The workload run prints these figures for the sign-off goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - RTL, two lanes
+   * - ``symbol_cycles``
+     - largest interval between accepted symbol ends inside the window, from
+       the third symbol on
+     - 384
+   * - ``decision_cycles``
+     - largest interval from a window subframe's last RE to its
+       ``dec_valid``, over every decision of the run
+     - 428
+   * - ``lanes``
+     - LANES from the CAPABILITY register
+     - 2
+
+The twelve runs take about 5 s of simulation together in the sign-off
+command's build.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* An energy read while the lanes update it. ENERGY is read only after the
+  final decision.
+* The delay from a hardware-set flag to ``irq``, which the interface does not
+  bound. The bench allows eight clk_core cycles.
+* The ``dec_`` fields after a core reset, which the interface leaves open.
+* The cycle in which a flag is set is not visible at the ports. The
+  clear-against-set sweep shows instead that at no step is the flag lost
+  without ``irq`` having risen.
+* STOP on a window whose next decision would be detected or error.
+* Scan. ``scan_en`` and ``scan_mode`` are held at 0.
+* The exact cycles of ``re_ready`` for a symbol's last RE. The symbol interval
+  and the decision latency cover them only as a whole.

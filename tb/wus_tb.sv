@@ -189,6 +189,8 @@ module wus_tb;
   // Decisions seen at the ports
   longint     decision_cycle_queue [$];
   logic [6:0] decision_port_queue [$];
+  logic [6:0] decision_held;
+  bit         decision_holds;
 
   // Case server requests
   int    case_request_count;
@@ -237,14 +239,11 @@ module wus_tb;
   logic [1:0]  held_bresp;
 
   // Reset windows
-  bit     core_reset_zone;
   bit     axi_reset_zone;
   bit     core_reset_in_force;
   bit     axi_reset_in_force;
   longint core_release_cycle;
-  longint axi_release_cycle;
 
-  // ---------------------------------------------------------------------------
   // Reporting
 
   function automatic void progress(input string text);
@@ -266,7 +265,6 @@ module wus_tb;
     $finish;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Random numbers from a fixed seed, so that every simulator sees the same traffic
 
   function automatic logic [31:0] random_word();
@@ -282,7 +280,6 @@ module wus_tb;
     return int'(value);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Clocks
 
   task automatic run_clocks();
@@ -317,7 +314,6 @@ module wus_tb;
     #(drive_ns);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Monitors
 
   always @(posedge clk_core) begin
@@ -325,6 +321,11 @@ module wus_tb;
       if (dec_valid) begin
         decision_cycle_queue.push_back(core_cycle);
         decision_port_queue.push_back({dec_status, dec_group, dec_offset});
+        decision_held = {dec_status, dec_group, dec_offset};
+        decision_holds = 1;
+      end else if (decision_holds && {dec_status, dec_group, dec_offset} !== decision_held) begin
+        fail($sformatf("dec_status, dec_group and dec_offset changed from %0d, %0d, %0d to %0d, %0d, %0d between decisions",
+                       decision_held[6:5], decision_held[4:2], decision_held[1:0], dec_status, dec_group, dec_offset));
       end
       if (irq && irq_enable_shadow == 0 && core_cycle >= irq_quiet_from)
         fail("irq high while IRQ_ENABLE is 0");
@@ -373,7 +374,6 @@ module wus_tb;
     held_bvalid = 0;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // AXI master
 
   function automatic logic response_ready(input int waited);
@@ -613,7 +613,6 @@ module wus_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Case files
 
   task automatic load_case(input string name);
@@ -686,7 +685,6 @@ module wus_tb;
     check_energy = 1;
   endtask
 
-  // ---------------------------------------------------------------------------
   // RE source
 
   function automatic void idle_re();
@@ -769,7 +767,6 @@ module wus_tb;
     offer_single(random_word(), 1'b1, 1'b0, error_at);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Case playback
 
   task automatic setup_case();
@@ -830,7 +827,6 @@ module wus_tb;
     logic [31:0] word;
     logic [31:0] want;
     logic [31:0] flags;
-    logic [31:0] data;
     word = expected_decision[index];
     want = IRQ_DECISION;
     if (word[1:0] != CONTINUE) want |= IRQ_WINDOW_END;
@@ -1011,7 +1007,6 @@ module wus_tb;
     decision_port_queue.delete();
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   // Follow one core reset: outputs quiet from two edges after the port falls, an RE taken in the first cycle after
@@ -1020,7 +1015,9 @@ module wus_tb;
     int after_rise;
     after_fall = 0;
     after_rise = 0;
-    core_reset_zone = 1;
+
+    // The interface leaves the decision fields open after a core reset
+    decision_holds = 0;
     while (after_rise <= RESET_RELEASE_EDGES) begin
       @(posedge clk_core);
       after_fall++;
@@ -1038,7 +1035,6 @@ module wus_tb;
       if (after_rise == RESET_RELEASE_EDGES + 1 && re_valid && !re_ready)
         fail("re_ready low in the first cycle after the core reset");
     end
-    core_reset_zone = 0;
   endtask
 
   // Follow one AXI reset: every ready and valid low, irq low, requests taken in the first cycle after
@@ -1067,7 +1063,6 @@ module wus_tb;
       if (after_rise == RESET_RELEASE_EDGES) begin
         forget_outstanding();
         axi_reset_in_force = 0;
-        axi_release_cycle = core_cycle;
         axi_reset_zone = 0;
       end
       if (after_rise == RESET_RELEASE_EDGES + 1) begin
@@ -1195,7 +1190,6 @@ module wus_tb;
 
   // Leave a read and a write waiting for their responses, then hold a new read and write through an AXI reset
   task automatic axi_reset_held(input int domains, input real fraction, input logic [31:0] new_freq);
-    logic [31:0] data;
     axi_acquire();
 
     // Responses left waiting
@@ -1260,7 +1254,6 @@ module wus_tb;
     expect_register(ADDR_FREQ, new_freq, "FREQ written in the first cycle after the AXI reset");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Random traffic before a reset
 
   task automatic random_traffic(input int cycles);
@@ -1321,7 +1314,6 @@ module wus_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Hooks run after a decision
 
   task automatic run_hook(input int index);
@@ -1383,11 +1375,9 @@ module wus_tb;
     endcase
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
-    longint previous;
     longint interval;
     longint lowest;
     int steady;
@@ -1444,7 +1434,6 @@ module wus_tb;
   endtask
 
   task automatic run_absence();
-    logic [31:0] status;
     play_case("absence_early", SOURCE_STEADY);
     play_case("duration_1", SOURCE_STEADY);
     clear_hooks();
@@ -1819,7 +1808,6 @@ module wus_tb;
 
   task automatic run_reset_core();
     longint error_at;
-    logic [31:0] data;
     logic [31:0] status;
     logic [31:0] config_value;
     logic [1:0] resp;
@@ -2071,7 +2059,6 @@ module wus_tb;
     play_case("nbiot", SOURCE_STEADY);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2105,18 +2092,18 @@ module wus_tb;
     held_rdata = 0;
     held_rresp = 0;
     held_bresp = 0;
+    decision_held = 0;
+    decision_holds = 0;
     axi_busy = 0;
     ready_policy = READY_HIGH;
     write_order = ORDER_TOGETHER;
     rotate_policies = 1;
     irq_enable_shadow = 0;
     irq_quiet_from = 0;
-    core_reset_zone = 0;
     axi_reset_zone = 0;
     core_reset_in_force = 0;
     axi_reset_in_force = 0;
     core_release_cycle = 0;
-    axi_release_cycle = 0;
     source_policy = SOURCE_STEADY;
     source_running = 0;
     source_stop = 0;
