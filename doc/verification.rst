@@ -238,7 +238,8 @@ edge and samples the outputs at the edge. Each run prints one line per case or
 phase, ends with a ``SUMMARY`` line that counts what it checked, and then
 prints ``BENCH PASS``. The first mismatch stops the run with ``BENCH FAIL``, the
 case, the decision index, and the expected and received values. A watchdog
-stops any run that passes one million clk_core cycles.
+stops any run that passes 400,000 clk_core cycles, three times the longest
+run.
 
 Case playback
 ~~~~~~~~~~~~~

@@ -2071,7 +2071,7 @@ module wus_tb;
     failed = 0;
     monitors_on = 0;
     core_cycle = 0;
-    watchdog_cycles = 1_000_000;
+    watchdog_cycles = 400_000;
     cases_played = 0;
     decisions_checked = 0;
     energies_checked = 0;
