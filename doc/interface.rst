@@ -155,11 +155,14 @@ Decision and interrupt
 
 ``dec_valid`` is high for one clk_core cycle with each decision and never
 while the core reset is asserted. ``dec_group`` and ``dec_offset`` are 0 with
-the error status.
+the error status. ``dec_status``, ``dec_group`` and ``dec_offset`` are 0 from
+the core reset until the first decision.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit
-in ``IRQ_ENABLE``. It follows a write to either register within three clk_core
-cycles of the write's B response, and is low while the AXI reset is asserted.
+in ``IRQ_ENABLE``. It rises within eight clk_core cycles of the ``dec_valid``
+pulse or the framing error that sets a bit, follows a write to either register
+within three clk_core cycles of the write's B response, and is low while the
+AXI reset is asserted.
 
 AXI4-Lite
 ---------

@@ -94,7 +94,8 @@ framing is checked only while the intake is aligned, and the RE that aligns
 it is never an error.
 
 While no window is pending or open, the intake frames the stream with the
-live ``CONFIG.MODE``. Inside a window it uses the copy taken at START. When the
+live ``CONFIG.MODE``. While a window is pending or open it uses the copy taken
+at START. When the
 mode in use changes (a write to CONFIG while idle, an AXI reset while idle, or
 a START whose copy differs), the intake becomes not aligned, because the RE
 count of the current symbol no longer fits. Software therefore writes CONFIG

@@ -28,8 +28,9 @@ Where the specification leaves a result open, the model takes these readings:
   group and offset do.
 * The RE that breaks the framing does not align the intake again, even when
   it carries ``re_subframe_last``. No case depends on this.
-* The mode in use before the first START after a core reset is not defined,
-  so every case assumes that the mode in use at its START equals its own mode.
+* Every case assumes that the mode in use at its START equals its own mode.
+  While idle the intake frames with the live ``CONFIG.MODE``, so the
+  testbench writes CONFIG before the case's preamble.
 
 Running the model
 ~~~~~~~~~~~~~~~~~
@@ -205,10 +206,9 @@ ENERGY[31] as read after the last decision.
 
 Every stream begins with a whole preamble subframe before START_AT, so the
 intake is aligned at START whatever it saw before, provided the mode does not
-change at START. If the previous START used another mode, or the core was
-reset, write the case's CONFIG with START and then STOP before you offer the
-stream. The pending window is then cancelled without a decision and the
-preamble aligns the intake in the new mode.
+change at START. Write the case's CONFIG before you offer the preamble: while
+idle the intake frames with the live mode, so the preamble aligns it in the
+case's mode.
 
 Write START once RE START_AT - 1 has been accepted, and wait until
 ``STATUS.BUSY`` reads 1 before you offer RE START_AT. An earlier START can
