@@ -48,9 +48,24 @@
       "tb/wus_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=nbiot",
+      "+test=groups",
+      "+test=absence",
+      "+test=saturation",
+      "+test=errors",
+      "+test=axi",
+      "+test=irq",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wus_model.py",
