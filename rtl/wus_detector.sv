@@ -303,7 +303,7 @@ module wus_detector #(
       decision_pulse <= 1'b0;
       case (state)
         WAIT_RECORD: begin
-          if (record_valid && !record_take && !window_close) begin
+          if (record_valid && !window_close) begin
             record_take <= 1'b1;
             if (record_error) begin
               state <= DECIDE;

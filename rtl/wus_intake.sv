@@ -466,7 +466,7 @@ module wus_intake (
   end
 
   // Queue the subframe records in order; a close drops what is left
-  assign push = noise_push && (window_state == OPEN || window_state == CLOSING) && !window_close;
+  assign push = noise_push;
   assign pop  = record_take && fifo_valid[0];
 
   always_ff @(posedge clk_core) begin
