@@ -40,6 +40,25 @@ set within [expr {$measured >= $utilization - 0.01 && $measured <= $utilization 
 report_check utilization $within [format "%.1f%% of a %.1f um2 core, planned %.0f%%" \
   [expr {100 * $measured}] $core_area [expr {100 * $utilization}]]
 
+# Hold each column's cells inside its fence
+set columns 0
+set strays {}
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} {
+    continue
+  }
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+      lappend strays "[$inst getName] outside [$group getName]"
+    }
+  }
+  incr columns
+}
+report_check columns [expr {$columns > 0 && ![llength $strays]}] \
+  "$columns columns, [llength $strays] cells outside their fence [join [lrange $strays 0 4] {; }]"
+
 # Find each port's edge from its pin shapes
 set die [$block getDieArea]
 set misplaced {}
