@@ -115,10 +115,8 @@ module wus_combiner #(
   logic                   square_second;
   logic                   second_phase;
   logic [95:0]            square_rows_k2;
-  logic [31:0]            stored_k1;
-  logic [47:0]            partial;
   logic [47:0]            total;
-  logic [47:0]            partial_k3;
+  logic [47:0]            scaled_energy_k3;
   logic                   valid_k3;
   logic [3:0]             slot_k4;
   logic                   pair_second_k4;
@@ -141,8 +139,7 @@ module wus_combiner #(
     end
   end
 
-  // Stage K1: add the pair, or pass the first subframe on, and read the
-  // slot's stored energy
+  // Stage K1: add the pair, or pass the first subframe on
   always_ff @(posedge pipe_clk) begin
     if (!core_rst_n) begin
       valid_k1 <= 1'b0;
@@ -156,7 +153,6 @@ module wus_combiner #(
       slot_k1              <= tap_slot;
       pair_second_k1       <= tap_pair_second;
       pair_q_k1            <= tap_pair_second ? saturate({first_sum[23], first_sum[23:0]} + {sum_q[23], sum_q}) : sum_q;
-      stored_k1            <= tap_window_first_pair ? 32'd0 : energy_bank[tap_slot];
     end
   end
 
@@ -210,14 +206,16 @@ module wus_combiner #(
     end
   end
 
-  // Stage K3: add I^2 to the stored energy scaled by 2^15, then Q^2. The
-  // result is (E << 15) + I^2 + Q^2, whose bits 47:15 are E + t.
-  assign partial = second_phase ? {1'b0, stored_k1, 15'd0} : partial_k3;
-  assign total = square_rows_k2[47:0] + square_rows_k2[95:48] + partial;
+  // Stage K3: start from the slot's stored energy scaled by 2^15, read at
+  // the tap, and add I^2 and then Q^2. Bits 47:15 of (E << 15) + I^2 + Q^2
+  // are E + t.
+  assign total = square_rows_k2[47:0] + square_rows_k2[95:48] + scaled_energy_k3;
 
   always_ff @(posedge pipe_clk) begin
-    if (square_valid) begin
-      partial_k3 <= total;
+    if (tap_valid) begin
+      scaled_energy_k3 <= {1'b0, tap_window_first_pair ? 32'd0 : energy_bank[tap_slot], 15'd0};
+    end else if (square_valid) begin
+      scaled_energy_k3 <= total;
     end
   end
 
@@ -244,7 +242,7 @@ module wus_combiner #(
       slot_k4        <= slot_k1;
       pair_second_k4 <= pair_second_k1;
       energy_hyp     <= 5'(slot_k1 * LANES + LANE);
-      energy_value   <= partial_k3[47] ? 32'hFFFF_FFFF : partial_k3[46:15];
+      energy_value   <= scaled_energy_k3[47] ? 32'hFFFF_FFFF : scaled_energy_k3[46:15];
     end
   end
 
