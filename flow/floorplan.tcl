@@ -82,11 +82,12 @@ dict for {name patterns} $columns {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($m * $dbu)}] \
     [expr {round($x_end * $dbu)}] [expr {round(($m + $core_height) * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $region addInst $inst
+        $group addInst $inst
         incr members
         break
       }

@@ -25,15 +25,47 @@ source $rc_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $resizer_dont_use
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Place globally, driven by timing. The placer's own buffers are dropped,
+# because they would join no column.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
-# Legalize
-detailed_placement
+# Remove the chains of one-load buffers that repair_timing strings on a
+# path it cannot fix, keeping the last buffer of each chain
+proc remove_buffer_chains {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  puts "Removing [llength $names] chained buffers"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+# Repair setup on the worst paths, then legalize and repair again what
+# legalization moved
+foreach round {placed legalized} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 10
+  remove_buffer_chains $block
+  join_columns $block
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
