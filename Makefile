@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan ci FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -28,6 +28,10 @@ place: $(OUT)/4_place.odb
 
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+
+# the test command of CI
+ci:
+	scripts/ci.sh
 
 check-floorplan: $(OUT)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
