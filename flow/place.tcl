@@ -64,7 +64,7 @@ foreach round {placed legalized} {
   repair_timing -setup -repair_tns 10
   remove_buffer_chains $block
   join_columns $block
-  detailed_placement
+  detailed_placement -max_displacement {100 20}
 }
 optimize_mirroring
 check_placement -verbose
