@@ -232,10 +232,10 @@ def detect_count_1():
 
 # Saturation
 
-def saturation():
+def saturation(name, planted):
     config = model.Config(mode=0, duration=3, cell_id=333, symbol_step=9, gap_step=500,
                           thresholds=thresholds([0xFFFF]))
-    case = Case("saturation", config, [], 0, planted=13)
+    case = Case(name, config, [], 0, planted=planted)
     builder = StreamBuilder(config, case.name)
     size = config.res_per_subframe
     against = -3 * math.pi / 4
@@ -354,7 +354,8 @@ def all_cases():
     yield duration_case("duration_1", 0)
     yield duration_case("duration_3", 2)
     yield detect_count_1()
-    yield saturation()
+    yield saturation("saturation", 13)
+    yield saturation("saturation_even", 22)
     yield stream_error_symbol()
     yield stream_error_subframe()
     yield late_start()
