@@ -149,6 +149,7 @@ module wus_tb;
   int     axi_reads;
   int     axi_writes;
   int     latency_checked;
+  longint idle_ready_checked;
   longint decision_cycles_max;
   longint symbol_cycles_max;
 
@@ -185,6 +186,12 @@ module wus_tb;
   longint last_accept_cycle;
   longint symbol_last_cycle [$];
   longint subframe_last_cycle [$];
+  int     hold_before;
+  int     hold_cycles;
+  bit     error_after_hold;
+  longint error_gap;
+  bit     trailing_subframe;
+  longint idle_ready_from;
 
   // Decisions seen at the ports
   longint     decision_cycle_queue [$];
@@ -205,6 +212,7 @@ module wus_tb;
   int hook_kind;
   int hook_after;
   int irq_lost_decision;
+  int overtaken_decision;
   bit irq_checks;
 
   // AXI master
@@ -251,9 +259,9 @@ module wus_tb;
   endfunction
 
   function automatic void print_summary();
-    $display("SUMMARY %0s (%0s): %0d cases, %0d decisions, %0d energies, %0d register checks, %0d resets, %0d decision latencies, %0d AXI reads, %0d AXI writes, %0d R beats, %0d B beats",
+    $display("SUMMARY %0s (%0s): %0d cases, %0d decisions, %0d energies, %0d register checks, %0d resets, %0d decision latencies, %0d idle re_ready cycles, %0d AXI reads, %0d AXI writes, %0d R beats, %0d B beats",
              test_name, run_scope, cases_played, decisions_checked, energies_checked, registers_checked, resets_applied,
-             latency_checked, axi_reads, axi_writes, r_count, b_count);
+             latency_checked, idle_ready_checked, axi_reads, axi_writes, r_count, b_count);
   endfunction
 
   function automatic void fail(input string text);
@@ -329,6 +337,12 @@ module wus_tb;
       end
       if (irq && irq_enable_shadow == 0 && core_cycle >= irq_quiet_from)
         fail("irq high while IRQ_ENABLE is 0");
+      if (idle_ready_from != 0 && core_cycle >= idle_ready_from) begin
+        idle_ready_checked++;
+        if (!re_ready)
+          fail($sformatf("re_ready low with no window pending or open and a symbol bank free (checked from core cycle %0d)",
+                         idle_ready_from));
+      end
       if (core_cycle > watchdog_cycles)
         fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
     end
@@ -463,6 +477,9 @@ module wus_tb;
     int waited;
     bit aw_done;
     bit w_done;
+
+    // A START may open a window, which holds re_ready at its boundary
+    if (address[11:2] == ADDR_CTRL[11:2]) idle_ready_from = 0;
 
     // Address and data, in the chosen order
     aw_at = 0;
@@ -724,6 +741,11 @@ module wus_tb;
     forever begin
       if (next_index >= case_re_count || source_stop) break;
       if (next_index > last && (!to_final || (final_seen && ended_subframe))) break;
+      if (next_index == hold_before) begin
+        hold_before = -1;
+        offer_after_hold();
+        continue;
+      end
       if (source_offers()) begin
         re_valid         = 1'b1;
         re_data          = case_re[next_index][31:0];
@@ -734,6 +756,42 @@ module wus_tb;
       end
       @(posedge clk_core);
       if (re_valid && re_ready) accept_re(next_index);
+      #(drive_ns);
+    end
+    idle_re();
+  endtask
+
+  // Hold the source back, offer the next RE, then break the framing in the very next cycle.
+  // The RE after the hold ends a subframe, so the error record follows its subframe's record.
+  task automatic offer_after_hold();
+    longint accepted_at;
+    longint error_at;
+    idle_re();
+    repeat (hold_cycles) @(posedge clk_core);
+    #(drive_ns);
+    offer_single(case_re[next_index][31:0], case_re[next_index][32], case_re[next_index][33], accepted_at);
+    accept_re(next_index);
+    if (!error_after_hold) return;
+    offer_single(random_word(), 1'b1, 1'b0, error_at);
+    error_gap = error_at - accepted_at;
+    if (error_gap != 1)
+      fail($sformatf("RE after a subframe's last RE accepted %0d cycles later with a symbol bank free", error_gap));
+  endtask
+
+  // Offer one subframe of framed filler REs without a gap; no window is open, so the intake discards them
+  task automatic offer_trailing_subframe();
+    int size;
+    size = case_res_per_symbol;
+    for (int m = 0; m < size * SYMBOLS; m++) begin
+      re_valid         = 1'b1;
+      re_data          = random_word();
+      re_symbol_last   = m % size == size - 1;
+      re_subframe_last = m == size * SYMBOLS - 1;
+      forever begin
+        @(posedge clk_core);
+        if (re_ready) break;
+      end
+      last_accept_cycle = core_cycle;
       #(drive_ns);
     end
     idle_re();
@@ -896,7 +954,10 @@ module wus_tb;
       if (ports !== {word[1:0], word[6:4], word[9:8]})
         fail($sformatf("decision %0d: dec_status %0d, dec_group %0d, dec_offset %0d; expected %0d, %0d, %0d",
                        i, ports[6:5], ports[4:2], ports[1:0], word[1:0], word[6:4], word[9:8]));
-      if (i == expected_count - 1) final_seen = 1;
+      if (i == expected_count - 1) begin
+        final_seen = 1;
+        watch_idle_ready(at);
+      end
 
       // Measure the latency from the subframe's last RE
       count = word[20:16];
@@ -911,15 +972,26 @@ module wus_tb;
         latency_checked++;
       end
 
-      // Compare the registers
+      // Compare the registers. An overtaken decision's registers already hold the next one.
       if (i == irq_lost_decision) read_lost_decision(i);
-      else read_decision(i);
+      else if (i != overtaken_decision) read_decision(i);
       decisions_checked++;
 
       if (i == hook_after) run_hook(i);
       if (abandon_case) break;
     end
   endtask
+
+  // Once a window has closed, re_ready may stay low only while both symbol banks can still be in use. The
+  // last symbol written ended within N + 4 cycles of the lanes finishing the one before it, so from that
+  // point on, with a margin of 8 cycles for the release, one bank is free.
+  function automatic void watch_idle_ready(input longint closed_at);
+    longint written_end;
+    written_end = 0;
+    foreach (symbol_last_cycle[s]) if (symbol_last_cycle[s] <= closed_at + 2) written_end = symbol_last_cycle[s];
+    idle_ready_from = written_end + case_res_per_symbol + 4 + 8;
+    if (idle_ready_from < closed_at + 4) idle_ready_from = closed_at + 4;
+  endfunction
 
   // A decision made during an AXI reset keeps its registers and loses its flags
   task automatic read_lost_decision(input int index);
@@ -943,11 +1015,13 @@ module wus_tb;
   // Play the window, then check that it closed and stays quiet
   task automatic play_window(input bit skip_start);
     logic [31:0] status;
+    idle_ready_from = 0;
     if (!skip_start) start_window();
     fork
       begin
         source_running = 1;
         offer_stream(case_last, 1);
+        if (trailing_subframe && !abandon_case) offer_trailing_subframe();
         source_running = 0;
       end
       check_decisions();
@@ -1000,6 +1074,7 @@ module wus_tb;
     hook_kind = HOOK_NONE;
     hook_after = -1;
     irq_lost_decision = -1;
+    overtaken_decision = -1;
   endfunction
 
   function automatic void flush_decisions();
@@ -1078,6 +1153,7 @@ module wus_tb;
     if (core_cycle > at_edge) fail($sformatf("reset planned at core edge %0d, already at %0d", at_edge, core_cycle));
     wait_until_cycle(at_edge);
     #(delay);
+    if (domains & CORE) idle_ready_from = 0;
     if (domains & CORE) rst_core_n = 1'b0;
     if (domains & AXI) rst_axi_n = 1'b0;
     resets_applied++;
@@ -1382,8 +1458,10 @@ module wus_tb;
     longint lowest;
     int steady;
     int window_symbols;
-    progress("case ltem_workload from an always-valid source");
+    progress("case ltem_workload from an always-valid source, a filler subframe right behind it");
+    trailing_subframe = 1;
     play_case("ltem_workload", SOURCE_STEADY);
+    trailing_subframe = 0;
 
     // Measure the steady-state symbol interval inside the window
     window_symbols = SYMBOLS * expected_decision[expected_count - 1][20:16];
@@ -1433,6 +1511,48 @@ module wus_tb;
     end
   endtask
 
+  // Replay a case with THRESHOLD[0] one step from the edge of its first decision, on the side given,
+  // and expect the outcome that the exact 48-bit comparison gives with that decision's E_max and W
+  task automatic play_threshold_edge(input string name, input bit absence, input int side);
+    longint scaled;
+    longint noise;
+    longint level;
+    logic [31:0] entry;
+    logic [1:0] status;
+    int count;
+    int duration;
+    begin_case(name, SOURCE_STEADY);
+    scaled = longint'(expected_best[0]) << 16;
+    noise = expected_noise[0];
+    if (noise == 0) fail($sformatf("case %0s: NOISE 0 at the first decision, no threshold edge", name));
+
+    // Detection needs E_max 2^16 > T_det W, absence E_max 2^16 < T_abs W
+    level = absence ? scaled / noise + side : (scaled - 1) / noise + side;
+    if (level < 0 || level > 16'hFFFF) fail($sformatf("case %0s: threshold edge %0d out of range", name, level));
+    entry = case_cfg[10][31:0];
+    if (absence) entry[31:16] = 16'(level);
+    else entry[15:0] = 16'(level);
+    write_register(ADDR_THRESHOLD, entry);
+
+    // Decide the first subframe by the rules
+    count = expected_decision[0][20:16];
+    duration = case_cfg[0][11:8] + 1;
+    if (count != 1) fail($sformatf("case %0s: first decision at c = %0d", name, count));
+    if (scaled > longint'(entry[15:0]) * noise) status = DETECTED;
+    else if (count == duration || scaled < longint'(entry[31:16]) * noise) status = ABSENT;
+    else status = CONTINUE;
+    if (status != expected_decision[0][1:0]) begin
+      if (status == CONTINUE) fail($sformatf("case %0s: threshold edge leaves the window open", name));
+      expected_decision[0][1:0] = status;
+      expected_count = 1;
+      for (int h = 0; h < 32; h++) case_energy[h] = 0;
+    end
+    progress($sformatf("case %0s with %0s 0x%04h, %0s the edge for E_max 0x%08h and W 0x%08h: %0s at c = 1",
+                       name, absence ? "T_abs" : "T_det", level, side == 0 ? "at" : "one past", expected_best[0], noise,
+                       status == DETECTED ? "detected" : (status == ABSENT ? "absent" : "continue")));
+    run_window(0);
+  endtask
+
   task automatic run_absence();
     play_case("absence_early", SOURCE_STEADY);
     play_case("duration_1", SOURCE_STEADY);
@@ -1470,10 +1590,19 @@ module wus_tb;
     wait_core(500);
     if (decision_cycle_queue.size() != 0) fail("a cancelled window gave a decision");
     play_case("duration_1", SOURCE_STEADY);
+
+    // Thresholds at the edge of the exact comparison, on both sides
+    progress("thresholds one step either side of the comparison's edge");
+    play_threshold_edge("duration_1", 0, 0);
+    play_threshold_edge("duration_1", 0, 1);
+    play_threshold_edge("absence_early", 1, 0);
+    play_threshold_edge("absence_early", 1, 1);
   endtask
 
   task automatic run_saturation();
     play_case("saturation", SOURCE_STEADY);
+    progress("the same saturation on an even hypothesis");
+    play_case("saturation_even", SOURCE_STEADY);
   endtask
 
   task automatic run_errors();
@@ -1484,8 +1613,39 @@ module wus_tb;
     play_case("stream_error_subframe", SOURCE_PACED);
     read_register(ADDR_STATUS, status);
     if (!(status & STATUS_ALIGNED)) fail("intake not aligned again after the good subframes behind the error");
+    progress("framing error on the RE right after the first subframe's last RE, with the lanes idle");
+    play_error_after_subframe("nbiot");
+    read_register(ADDR_STATUS, status);
+    if (!(status & STATUS_ALIGNED)) fail("intake not aligned again after the subframes behind the error");
+
     progress("good case after the errors");
     play_case("detect_count_1", SOURCE_STEADY);
+  endtask
+
+  // Hold back the window's first subframe end until the lanes are idle, then break the framing at once,
+  // so that the error record arrives while the previous subframe's record is still waiting
+  task automatic play_error_after_subframe(input string name);
+    int count;
+    begin_case(name, SOURCE_STEADY);
+    if (expected_count < 2 || expected_decision[0][1:0] != CONTINUE)
+      fail($sformatf("case %0s does not continue at its first decision", name));
+    count = expected_decision[0][20:16] + 1;
+    expected_count = 2;
+    expected_decision[1] = {11'd0, 5'(count), 14'd0, ERROR};
+    expected_best[1] = 0;
+    expected_noise[1] = 0;
+    for (int h = 0; h < 32; h++) case_energy[h] = 0;
+    hold_before = case_open_at + SYMBOLS * case_res_per_symbol - 1;
+    hold_cycles = 2 * slots * case_res_per_symbol;
+    error_after_hold = 1;
+    error_gap = 0;
+    overtaken_decision = 0;
+    run_window(0);
+    error_after_hold = 0;
+    hold_before = -1;
+    overtaken_decision = -1;
+    if (error_gap != 1) fail("the framing error after the subframe's end was never offered");
+    progress($sformatf("error RE taken %0d cycle after the subframe's last RE, error decision at c = %0d", error_gap, count));
   endtask
 
   task automatic run_irq();
@@ -1964,6 +2124,7 @@ module wus_tb;
         begin
           wait_until_cycle(planned - 2);
           #(drive_ns);
+          idle_ready_from = 0;
           axi_awvalid = 1'b1;
           axi_awaddr  = ADDR_CTRL;
           axi_wvalid  = 1'b1;
@@ -2080,6 +2241,7 @@ module wus_tb;
     axi_reads = 0;
     axi_writes = 0;
     latency_checked = 0;
+    idle_ready_checked = 0;
     decision_cycles_max = 0;
     symbol_cycles_max = 0;
     ar_count = 0;
@@ -2113,6 +2275,12 @@ module wus_tb;
     gap_left = 0;
     next_index = 0;
     last_accept_cycle = 0;
+    hold_before = -1;
+    hold_cycles = 0;
+    error_after_hold = 0;
+    error_gap = 0;
+    trailing_subframe = 0;
+    idle_ready_from = 0;
     last_ar_cycle = 0;
     last_write_accept_cycle = 0;
     last_b_cycle = 0;
