@@ -137,6 +137,12 @@ change to the model.
      - 13
      - 660
      - detected at c = 4 with ``BEST_ENERGY`` 0xFFFFFFFF
+   * - saturation_even
+     - NB-IoT
+     - 4
+     - 22
+     - 660
+     - as saturation, on an even hypothesis
    * - stream_error_symbol
      - NB-IoT
      - 4
@@ -163,7 +169,8 @@ subframe drives the coherent sum of hypothesis 13 to (-2^23, -2^23) and then
 back by 40 REs at the opposite phase, so its value is right only if the sum
 saturates at every RE. The fourth subframe stays at the rail, so the pair sum
 is (-2^23, -2^23), its term is clamped to 2^32 - 1, and the energy sum
-saturates.
+saturates. saturation_even builds the same stream for hypothesis 22, because
+at two lanes the odd and the even hypotheses are summed in different lanes.
 
 Case files
 ~~~~~~~~~~
@@ -268,6 +275,14 @@ R beat and each write exactly one B beat, that no second transfer is accepted
 while one is outstanding, that ``irq`` stays low while IRQ_ENABLE is 0, and that
 the ``dec_`` fields hold from one decision to the next.
 
+A further monitor holds ``re_ready`` high after a window has closed, until the
+next CTRL write or core reset. Both symbol banks can still be in use for a
+while after the closing decision, so the check starts N + 12 cycles after the
+last symbol end that the window accepted. The intake takes that symbol's last
+RE only when the lanes are within N + 4 cycles of finishing the symbol before
+it, so one bank is free from then on, and 8 cycles are left for its release.
+The ``SUMMARY`` line counts the cycles checked.
+
 Runs
 ~~~~
 
@@ -282,7 +297,9 @@ Runs
      - An always-valid source after START. Every decision and the energies.
        Prints the three figures below and requires every steady-state symbol
        interval to equal SLOTS·N and every decision latency to stay within
-       SLOTS·N + 128.
+       SLOTS·N + 128. A filler subframe follows the stream without a gap,
+       so that the next subframe starts while the lanes still work on the
+       closed window, and ``re_ready`` must stay high.
    * - ``paced``
      - ltem_paced
      - A fixed-seed random source: valid about five cycles in eight, dropped
@@ -302,15 +319,22 @@ Runs
        written during the window change nothing. In another replay, STOP
        after the first decision makes the second absent and closes the window.
        STOP, and START with STOP, change nothing while idle and cancel a
-       pending window without a decision.
+       pending window without a decision. duration_1 and absence_early are
+       replayed with T_det or T_abs of THRESHOLD[0] at the edge of the first
+       decision and one step past it, computed from its E_max and W, and
+       the outcome must follow the exact 48-bit comparison.
    * - ``saturation``
-     - saturation
+     - saturation, saturation_even
      - The clamped term and saturated energies, bit for bit.
    * - ``errors``
-     - stream_error_symbol, stream_error_subframe, detect_count_1
+     - stream_error_symbol, stream_error_subframe, nbiot, detect_count_1
      - The error decision with STREAM_ERROR set, no decision from the good
        subframes behind the error, ALIGNED set again after them, and a
-       correct detection in the next case.
+       correct detection in the next case. In nbiot the source holds back
+       the last RE of the first window subframe until the lanes are idle,
+       and the RE after it breaks the framing in the next cycle. The first
+       decision must continue at the ports, and the error decision at c = 2
+       follows it at once with BEST_ENERGY, NOISE and every energy 0.
    * - ``axi``
      - none
      - Reset value of every register. Every WSTRB pattern on every read-write
@@ -379,13 +403,163 @@ The workload run prints these figures for the sign-off goals:
    * - ``decision_cycles``
      - largest interval from a window subframe's last RE to its
        ``dec_valid``, over every decision of the run
-     - 428
+     - 429
    * - ``lanes``
      - LANES from the CAPABILITY register
      - 2
 
-The twelve runs take about 5 s of simulation together in the sign-off
+The twelve runs take about 6 s of simulation together in the sign-off
 command's build.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check was run with its default draw and with
+``--seed 2``::
+
+   signoff run signoff/wus_asap7.toml --only mutants,coverage --out build/mutants_work
+   signoff run signoff/wus_asap7.toml --only mutants --seed 2 --out build/mutants_work_s2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - Caught, all modules
+     - Caught, control logic
+   * - default
+     - before
+     - 27 of 30
+     - 15 of 20
+   * - default
+     - now
+     - 29 of 30
+     - 17 of 20
+   * - seed 2
+     - before
+     - 24 of 30 (below the bar of 26)
+     - 18 of 20
+   * - seed 2
+     - now
+     - 27 of 30
+     - 18 of 20
+
+Each survivor of the earlier bench is listed below with the test that now
+catches it, or the reason why none can. Numbers are those of
+``mutants/mutants.csv`` in the draw given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Outcome
+   * - default, 6
+     - wus_detector.sv:141, bit 12 of E_max inverted in the byte compare
+       against T_det·W
+     - Caught by ``absence``. With T_det one past the edge, duration_1
+       compares E_max 0x000BEF82 with 0x000BEF93, and the mutant reports
+       detected instead of absent.
+   * - default, 20
+     - wus_detector.sv:367, bit 9 of the partial product stuck at 1 in
+       T_det·W
+     - Caught by ``absence``. With T_det at the edge, the product grows past
+       E_max of duration_1, and the mutant reports absent instead of
+       detected.
+   * - default, 91
+     - wus_intake.sv:402, the pending-window term of the ready look-ahead
+       inverted
+     - Caught by ``workload``. The mutant holds ``re_ready`` low for the last
+       RE of the filler subframe's first symbol, outside any window, until
+       the lanes near the end of the closed window's last symbol.
+   * - default, 97
+     - wus_intake.sv:495, the second entry of the subframe-record queue never
+       written
+     - Caught by ``errors``. The error record behind the first subframe's
+       record goes through the second entry, and the mutant reports a stale
+       record (DECISION 0x001F0003 instead of 0x00020003).
+   * - default, 5
+     - wus_combiner.sv:151, bit 2 of lane 1's slot_k1 inverted
+     - None possible. The inverted output also feeds the register's hold
+       path, so the bit toggles at every pipeline edge while it holds.
+       Exactly three edges pass from the load to the only read, so the read
+       sees the value loaded.
+   * - default, 101
+     - wus_intake.sv:331, the symbol bank's count written in every cycle
+       except at the symbol's first write
+     - None possible. Only the entry of the bank that is written next is
+       rewritten, with the count of the subframe being written. At the
+       symbol's last RE that is the count it would have stored at its first,
+       and the sequencer has taken a full bank before the write pointer
+       returns to it.
+   * - default, 103
+     - wus_noise.sv:131, the core reset of noise_push removed
+     - None possible. The reset clears the noise pipeline's valid flags at
+       its first edge, so the push is 0 from the second edge on, and the
+       record queue is cleared at every edge of the reset. The domain reset
+       lasts at least four clk_core cycles. The proof treats the reset as a
+       free input that may last one cycle.
+   * - default, 107
+     - wus_intake.sv:435, the open-window term of the ready look-ahead
+       inverted while the intake is not aligned
+     - Not tested. The mutant pulls ``re_ready`` low outside an open window
+       while the intake is not aligned and both symbol banks are in use,
+       where the design keeps it high. The interface specification lists
+       both banks in use among the reasons for ``re_ready`` low, so both
+       behaviours meet it. The opposite case, an open window with the intake
+       not aligned, cannot occur, because a framing error ends the open
+       state.
+   * - seed 2, 1
+     - wus_combiner.sv:245, lane 0's energy saturation select stuck at 0
+     - Caught by ``saturation``. saturation_even saturates hypothesis 22 in
+       lane 0, and the wrapped energy loses the detection at c = 4.
+   * - seed 2, 3
+     - wus_detector.sv:368, the multiplier bit of T_abs·W inverted in the low
+       half of the sum
+     - Caught by ``absence``. With T_abs one past the edge, absence_early must
+       be absent at c = 1, and the mutant continues.
+   * - seed 2, 20
+     - wus_intake.sv:489, the error flag of the queue's first entry lost
+       while a record waits
+     - Caught by ``errors``. The error record waits behind the first
+       subframe's decision, and the mutant turns it into a record without
+       error, so the error decision never comes.
+   * - seed 2, 9
+     - wus_clock_gate.sv:10, clock inverted at the clock gate of lane 1's
+       coherent entry 8
+     - None possible in simulation. The entry is written at the falling edge
+       of its write cycle with the same data, because the enable and the sum
+       change only at rising edges, and the entry is read (SLOTS - 1)·N + 1
+       cycles later at the earliest. The change matters only for timing.
+   * - seed 2, 15
+     - wus_intake.sv:424, bit 3 of LAST_SYMBOL inverted in the ready
+       look-ahead (10 becomes 2)
+     - Not tested. It changes the look-ahead only while a window is pending
+       and both symbol banks are in use. After a window closes, both banks
+       are in use for at most N + 4 cycles after its last symbol end, when
+       the stream is at least nine symbols from the next subframe boundary.
+       So the boundary case cannot occur, and at the end of symbol 2 the
+       mutant can only hold ``re_ready`` low while both banks are in use,
+       which the interface allows.
+   * - seed 2, 18
+     - wus_refgen.sv:117, bit 7 of the Zadoff-Chu term stuck at 0 in its
+       zero check
+     - None possible. The term n(n+1) mod 262 never equals 128, the only
+       nonzero value that the stuck bit turns into 0.
+   * - seed 2, 95
+     - wus_combiner.sv:152, the load condition of slot_k1 inverted
+     - None possible. slot_k1 then loads tap_slot in every cycle except the
+       tap's, and tap_slot holds from one tap to the next, so slot_k1 is
+       right from the cycle after the tap, two cycles before its only read.
+   * - seed 2, 104
+     - wus_intake.sv:489, the load of the first entry's count inverted for a
+       record pushed into an empty queue
+     - None possible. The entry then takes the count that the noise pipeline
+       carried one cycle earlier, and while a record waits, the count of
+       each later cycle. The count changes only at a subframe's last RE. The
+       only record that can follow such an RE at once is an error record,
+       which goes into the second entry, and the only record that waits is
+       an error record, behind which nothing is written.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
@@ -402,3 +576,5 @@ What is not checked
 * Scan. ``scan_en`` and ``scan_mode`` are held at 0.
 * The exact cycles of ``re_ready`` for a symbol's last RE. The symbol interval
   and the decision latency cover them only as a whole.
+* ``re_ready`` outside an open window while both symbol banks may still be in
+  use, which the interface leaves open.
