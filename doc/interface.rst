@@ -146,9 +146,11 @@ register takes the beat that is in flight when it falls. The source may
 change ``re_valid`` freely. The intake always accepts REs while it has room,
 also outside a detection window.
 
-``re_ready`` is low while the core reset is asserted, while both symbol banks
-are in use, and for the last RE of a symbol inside a window until the lanes
-are within N + 4 cycles of finishing the symbol before it.
+``re_ready`` is low while the core reset is asserted, while an open window
+has both symbol banks in use, and for the last RE of a symbol inside a window
+until the lanes are within N + 4 cycles of finishing the symbol before it.
+Outside an open window the REs are discarded, so ``re_ready`` stays high there
+even while the lanes still read a bank.
 
 Decision and interrupt
 ----------------------
