@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan ci FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -28,6 +28,14 @@ place: $(OUT)/4_place.odb
 
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+
+# layout picture of the placed design, committed under doc/pictures
+PICTURE_LAYERS_asap7 = M8 M9
+PICTURE_LAYERS_sg13g2 = Metal5 TopMetal1
+picture: $(OUT)/4_place.odb
+	@mkdir -p doc/pictures
+	PICTURE_LAYERS="$(PICTURE_LAYERS_$(KIT))" STAGE=4_place PICTURE_DATA=$(OUT)/picture.txt $(OPENROAD) flow/picture.tcl
+	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture.txt doc/pictures/$(LEVEL)_place.png
 
 # the test command of CI
 ci:
