@@ -37,7 +37,7 @@ Synthesis and lane count
 Two lanes already exceed both planned counts, so LANES stays at 2 on both
 kits, the nearest allowed value. ASAP7 is 26% over its plan and SG13G2 92%
 over. The flip-flop count is 11,413 against the plan's 8,500 to 9,500. The
-lanes hold 7,182 of them, the symbol banks 1,536, and the detector keeps 516
+lanes hold about 7,200 of them, the symbol banks 1,536, and the detector keeps 516
 for the configuration copy that the design review's R5 asked for. On SG13G2
 the delay-mapped 16:1 bank reads take about 37 cells per bit, against about
 6.5 in area mode, so the mapping script is the main lever on the cell count
@@ -46,10 +46,10 @@ that does not touch function. It was not changed in these runs.
 ASAP7
 -----
 
-The first placement, on a netlist before the RTL was committed, missed by
-432 ps. The placer ignored the lane and center regions, so lane cells spread
-over the die and the broadcast buses crossed it. The regions now carry
-placement groups, repair cells join the column that they lie in before each
+The first placement, on a netlist from before the RTL was committed and
+without setup repair at placement, missed by 432 ps. The placer also ignored
+the lane and center regions on their own. The regions now carry placement
+groups, repair cells join the column that they lie in before each
 legalization, and placement ends with two rounds of setup repair, with the
 one-load rebuffer chains that repair leaves behind removed.
 
