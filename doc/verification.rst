@@ -275,13 +275,28 @@ R beat and each write exactly one B beat, that no second transfer is accepted
 while one is outstanding, that ``irq`` stays low while IRQ_ENABLE is 0, and that
 the ``dec_`` fields hold from one decision to the next.
 
-A further monitor holds ``re_ready`` high after a window has closed, until the
-next CTRL write or core reset. Both symbol banks can still be in use for a
-while after the closing decision, so the check starts N + 12 cycles after the
-last symbol end that the window accepted. The intake takes that symbol's last
-RE only when the lanes are within N + 4 cycles of finishing the symbol before
-it, so one bank is free from then on, and 8 cycles are left for its release.
-The ``SUMMARY`` line counts the cycles checked.
+A further monitor requires ``re_ready`` high at every clk_core edge at which
+no window is open, whatever the lanes are still doing. A window is open from
+the cycle in which the source first offers its RE OPEN_AT until the
+``dec_valid`` of its detected, absent or error decision, or until a core
+reset. A pending window is not open, so ``re_ready`` must also stay high
+between START and RE OPEN_AT. The monitor allows two exceptions and no more:
+
+* The edge that shows the closing ``dec_valid``. ``re_ready`` comes from a
+  flip-flop that was loaded before the decision was known, so it must be high
+  from the next edge on.
+* The edges of the core reset, from the third after ``rst_core_n`` falls to
+  the fourth after it rises, where the interface requires ``re_ready`` low.
+  The first two edges after the fall are checked, because the domain reset
+  is not yet asserted there.
+
+Without the first exception the absence run fails, and with the second one
+edge shorter at either end the reset_core and reset_both runs fail. The
+random traffic ahead of a reset writes START and STOP at random, so no case
+file says where its windows open. The monitor therefore pauses from the start
+of that traffic until the core reset that follows it, and a run fails if the
+monitor is still paused at its end. The ``SUMMARY`` line counts the edges
+checked, about 215,000 over the twelve runs.
 
 Runs
 ~~~~
@@ -502,13 +517,19 @@ catches it, or the reason why none can. Numbers are those of
    * - default, 107
      - wus_intake.sv:435, the open-window term of the ready look-ahead
        inverted while the intake is not aligned
-     - Not tested. The mutant pulls ``re_ready`` low outside an open window
-       while the intake is not aligned and both symbol banks are in use,
-       where the design keeps it high. The interface specification lists
-       both banks in use among the reasons for ``re_ready`` low, so both
-       behaviours meet it. The opposite case, an open window with the intake
-       not aligned, cannot occur, because a framing error ends the open
-       state.
+     - None possible. The mutant differs only when an RE is taken while the
+       window is idle, pending or closing after a framing error, the intake
+       is not aligned, and the symbol bank that is written next is still in
+       use. That bank is in use only while both banks are, from the end of a
+       written symbol until the lanes finish the symbol before it. Only an
+       open window writes a bank, and during that span it takes no RE,
+       because the next symbol has no free bank, so no framing error can
+       end it there. A decision leaves 20 cycles after the lanes finish the
+       subframe's last symbol, but both banks are in use again only when the
+       lanes near the end of the next symbol, at least SLOTS·N - N - 4 cycles
+       after they start it. The window therefore never
+       leaves the open state with that bank in use, and the mutant survives
+       the ``re_ready`` monitor in every run.
    * - seed 2, 1
      - wus_combiner.sv:245, lane 0's energy saturation select stuck at 0
      - Caught by ``saturation``. saturation_even saturates hypothesis 22 in
@@ -534,13 +555,11 @@ catches it, or the reason why none can. Numbers are those of
    * - seed 2, 15
      - wus_intake.sv:424, bit 3 of LAST_SYMBOL inverted in the ready
        look-ahead (10 becomes 2)
-     - Not tested. It changes the look-ahead only while a window is pending
-       and both symbol banks are in use. After a window closes, both banks
-       are in use for at most N + 4 cycles after its last symbol end, when
-       the stream is at least nine symbols from the next subframe boundary.
-       So the boundary case cannot occur, and at the end of symbol 2 the
-       mutant can only hold ``re_ready`` low while both banks are in use,
-       which the interface allows.
+     - None possible. It changes the look-ahead only while a window is
+       pending, the intake is aligned, and the symbol bank that is written
+       next is still in use. As shown for default 107, that bank is never in
+       use while no window is open, so the mutant survives the ``re_ready``
+       monitor in every run.
    * - seed 2, 18
      - wus_refgen.sv:117, bit 7 of the Zadoff-Chu term stuck at 0 in its
        zero check
@@ -576,5 +595,5 @@ What is not checked
 * Scan. ``scan_en`` and ``scan_mode`` are held at 0.
 * The exact cycles of ``re_ready`` for a symbol's last RE. The symbol interval
   and the decision latency cover them only as a whole.
-* ``re_ready`` outside an open window while both symbol banks may still be in
-  use, which the interface leaves open.
+* ``re_ready`` during the random traffic ahead of a reset, where START and
+  STOP are written at random and no case file says where a window opens.

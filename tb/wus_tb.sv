@@ -149,7 +149,7 @@ module wus_tb;
   int     axi_reads;
   int     axi_writes;
   int     latency_checked;
-  longint idle_ready_checked;
+  longint outside_ready_checked;
   longint decision_cycles_max;
   longint symbol_cycles_max;
 
@@ -191,7 +191,6 @@ module wus_tb;
   bit     error_after_hold;
   longint error_gap;
   bit     trailing_subframe;
-  longint idle_ready_from;
 
   // Decisions seen at the ports
   longint     decision_cycle_queue [$];
@@ -251,6 +250,13 @@ module wus_tb;
   bit     core_reset_in_force;
   bit     axi_reset_in_force;
   longint core_release_cycle;
+  longint core_reset_first_edge;
+  longint core_reset_last_edge;
+
+  // Window as seen at the ports
+  bit     window_opened;
+  bit     window_untracked;
+  longint window_closed_cycle;
 
   // Reporting
 
@@ -259,9 +265,9 @@ module wus_tb;
   endfunction
 
   function automatic void print_summary();
-    $display("SUMMARY %0s (%0s): %0d cases, %0d decisions, %0d energies, %0d register checks, %0d resets, %0d decision latencies, %0d idle re_ready cycles, %0d AXI reads, %0d AXI writes, %0d R beats, %0d B beats",
+    $display("SUMMARY %0s (%0s): %0d cases, %0d decisions, %0d energies, %0d register checks, %0d resets, %0d decision latencies, %0d re_ready cycles outside a window, %0d AXI reads, %0d AXI writes, %0d R beats, %0d B beats",
              test_name, run_scope, cases_played, decisions_checked, energies_checked, registers_checked, resets_applied,
-             latency_checked, idle_ready_checked, axi_reads, axi_writes, r_count, b_count);
+             latency_checked, outside_ready_checked, axi_reads, axi_writes, r_count, b_count);
   endfunction
 
   function automatic void fail(input string text);
@@ -337,12 +343,19 @@ module wus_tb;
       end
       if (irq && irq_enable_shadow == 0 && core_cycle >= irq_quiet_from)
         fail("irq high while IRQ_ENABLE is 0");
-      if (idle_ready_from != 0 && core_cycle >= idle_ready_from) begin
-        idle_ready_checked++;
-        if (!re_ready)
-          fail($sformatf("re_ready low with no window pending or open and a symbol bank free (checked from core cycle %0d)",
-                         idle_ready_from));
+
+      // Hold re_ready high outside an open window. The edge that shows the closing dec_valid still shows
+      // the ready flip-flop loaded before the decision, so the window closes only after it.
+      if (!window_opened && !window_untracked
+          && !(core_cycle >= core_reset_first_edge && core_cycle <= core_reset_last_edge)) begin
+        outside_ready_checked++;
+        if (!re_ready) fail($sformatf("re_ready low outside an open window (last closed at core cycle %0d)", window_closed_cycle));
       end
+      if (dec_valid && dec_status != CONTINUE) begin
+        window_opened = 0;
+        window_closed_cycle = core_cycle;
+      end
+
       if (core_cycle > watchdog_cycles)
         fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
     end
@@ -477,9 +490,6 @@ module wus_tb;
     int waited;
     bit aw_done;
     bit w_done;
-
-    // A START may open a window, which holds re_ready at its boundary
-    if (address[11:2] == ADDR_CTRL[11:2]) idle_ready_from = 0;
 
     // Address and data, in the chosen order
     aw_at = 0;
@@ -751,6 +761,7 @@ module wus_tb;
         re_data          = case_re[next_index][31:0];
         re_symbol_last   = case_re[next_index][32];
         re_subframe_last = case_re[next_index][33];
+        if (next_index == case_open_at) window_opened = 1;
       end else begin
         idle_re();
       end
@@ -954,10 +965,7 @@ module wus_tb;
       if (ports !== {word[1:0], word[6:4], word[9:8]})
         fail($sformatf("decision %0d: dec_status %0d, dec_group %0d, dec_offset %0d; expected %0d, %0d, %0d",
                        i, ports[6:5], ports[4:2], ports[1:0], word[1:0], word[6:4], word[9:8]));
-      if (i == expected_count - 1) begin
-        final_seen = 1;
-        watch_idle_ready(at);
-      end
+      if (i == expected_count - 1) final_seen = 1;
 
       // Measure the latency from the subframe's last RE
       count = word[20:16];
@@ -982,17 +990,6 @@ module wus_tb;
     end
   endtask
 
-  // Once a window has closed, re_ready may stay low only while both symbol banks can still be in use. The
-  // last symbol written ended within N + 4 cycles of the lanes finishing the one before it, so from that
-  // point on, with a margin of 8 cycles for the release, one bank is free.
-  function automatic void watch_idle_ready(input longint closed_at);
-    longint written_end;
-    written_end = 0;
-    foreach (symbol_last_cycle[s]) if (symbol_last_cycle[s] <= closed_at + 2) written_end = symbol_last_cycle[s];
-    idle_ready_from = written_end + case_res_per_symbol + 4 + 8;
-    if (idle_ready_from < closed_at + 4) idle_ready_from = closed_at + 4;
-  endfunction
-
   // A decision made during an AXI reset keeps its registers and loses its flags
   task automatic read_lost_decision(input int index);
     logic [31:0] flags;
@@ -1015,7 +1012,6 @@ module wus_tb;
   // Play the window, then check that it closed and stays quiet
   task automatic play_window(input bit skip_start);
     logic [31:0] status;
-    idle_ready_from = 0;
     if (!skip_start) start_window();
     fork
       begin
@@ -1097,6 +1093,20 @@ module wus_tb;
       @(posedge clk_core);
       after_fall++;
       if (rst_core_n) after_rise++;
+
+      // Mark the edges of the domain reset, which the re_ready check skips
+      if (after_fall == 1) begin
+        core_reset_first_edge = core_cycle + RESET_ASSERT_EDGES;
+        core_reset_last_edge = watchdog_cycles;
+      end
+      if (after_rise == 1) core_reset_last_edge = core_cycle + RESET_RELEASE_EDGES - 1;
+
+      // Close any window at the core reset
+      if (after_fall == RESET_ASSERT_EDGES + 1) begin
+        window_opened = 0;
+        window_untracked = 0;
+      end
+
       if (after_fall == RESET_ASSERT_EDGES) core_reset_in_force = 1;
       if (after_fall > RESET_ASSERT_EDGES && after_rise <= RESET_RELEASE_EDGES) begin
         if (re_ready)
@@ -1153,7 +1163,6 @@ module wus_tb;
     if (core_cycle > at_edge) fail($sformatf("reset planned at core edge %0d, already at %0d", at_edge, core_cycle));
     wait_until_cycle(at_edge);
     #(delay);
-    if (domains & CORE) idle_ready_from = 0;
     if (domains & CORE) rst_core_n = 1'b0;
     if (domains & AXI) rst_axi_n = 1'b0;
     resets_applied++;
@@ -1334,6 +1343,10 @@ module wus_tb;
 
   task automatic random_traffic(input int cycles);
     longint finish;
+
+    // Pause the re_ready check until the core reset that follows, since random START and STOP open windows
+    // that no case file describes
+    window_untracked = 1;
     finish = core_cycle + cycles;
     fork
       random_stream(finish);
@@ -2124,7 +2137,6 @@ module wus_tb;
         begin
           wait_until_cycle(planned - 2);
           #(drive_ns);
-          idle_ready_from = 0;
           axi_awvalid = 1'b1;
           axi_awaddr  = ADDR_CTRL;
           axi_wvalid  = 1'b1;
@@ -2241,7 +2253,7 @@ module wus_tb;
     axi_reads = 0;
     axi_writes = 0;
     latency_checked = 0;
-    idle_ready_checked = 0;
+    outside_ready_checked = 0;
     decision_cycles_max = 0;
     symbol_cycles_max = 0;
     ar_count = 0;
@@ -2280,7 +2292,11 @@ module wus_tb;
     error_after_hold = 0;
     error_gap = 0;
     trailing_subframe = 0;
-    idle_ready_from = 0;
+    core_reset_first_edge = -1;
+    core_reset_last_edge = -1;
+    window_opened = 0;
+    window_untracked = 0;
+    window_closed_cycle = 0;
     last_ar_cycle = 0;
     last_write_accept_cycle = 0;
     last_b_cycle = 0;
@@ -2377,6 +2393,7 @@ module wus_tb;
     // Final state
     wait_core(20);
     if (decision_cycle_queue.size() != 0) fail("decision left unchecked at the end of the run");
+    if (window_untracked) fail("re_ready check still paused after random traffic at the end of the run");
     if (ar_count != r_count || aw_count != b_count || w_count != b_count)
       fail($sformatf("AXI beats unbalanced at the end: %0d AR, %0d R, %0d AW, %0d W, %0d B", ar_count, r_count, aw_count, w_count, b_count));
     if (!failed) begin
