@@ -26,7 +26,7 @@ them. Nothing is signed off: the clock trees, scan chain stitching, routing,
 GDS and the full sign-off run are not built yet, and every check that needs
 them stands in `signoff/pending`. The figures below come from RTL commit
 b5b8599 and flow commit a7250f5 (runs/README.rst, rows trial-asap7-2 and
-trial-sg13g2-1), and from the bench at commit 8bb0fcf.
+trial-sg13g2-1), and from the bench at commit 56ded33.
 
 Open:
 - Cells at synthesis are above the plan on both kits (58,014 against 46,000
