@@ -91,3 +91,13 @@ $(OUT)/place.digest: $(OUT)/3_pdn.odb flow/place.tcl $(SDC) $(STAGE_TOOLS) FORCE
 
 $(OUT)/4_place.odb: $(OUT)/place.digest
 	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl
+
+# scan chains
+.PHONY: stitch
+stitch: $(OUT)/5_stitch.odb
+
+$(OUT)/stitch.digest: $(OUT)/4_place.odb flow/stitch.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/5_stitch.odb: $(OUT)/stitch.digest
+	$(OPENROAD) -log $(OUT)/stitch.log flow/stitch.tcl
