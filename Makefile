@@ -93,7 +93,7 @@ $(OUT)/4_place.odb: $(OUT)/place.digest
 	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl
 
 # scan chains
-.PHONY: stitch
+.PHONY: stitch check-scan
 stitch: $(OUT)/5_stitch.odb
 
 $(OUT)/stitch.digest: $(OUT)/4_place.odb flow/stitch.tcl $(SDC) $(STAGE_TOOLS) FORCE
@@ -101,3 +101,6 @@ $(OUT)/stitch.digest: $(OUT)/4_place.odb flow/stitch.tcl $(SDC) $(STAGE_TOOLS) F
 
 $(OUT)/5_stitch.odb: $(OUT)/stitch.digest
 	$(OPENROAD) -log $(OUT)/stitch.log flow/stitch.tcl
+
+check-scan: $(OUT)/5_stitch.odb
+	scripts/check_scan
