@@ -48,6 +48,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - 1,183,061 um2 (60%)
      - trial_placement.rst
+   * - stitch-asap7-1
+     - wus_asap7
+     - scan stitch, flow 09dfd9f
+     - -7.8 ps
+     - -11.3 ps
+     - not run
+     - not run
+     - not run
+     - 8,988 um2 (60%)
+     - scan_stitch.rst
+   * - stitch-sg13g2-1
+     - wus_sg13g2
+     - scan stitch, flow 09dfd9f
+     - -47 ps
+     - -215 ps
+     - not run
+     - not run
+     - not run
+     - 1,183,493 um2 (60%)
+     - scan_stitch.rst
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.
