@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture cts check-clocks FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -25,6 +25,7 @@ scan: $(OUT)/1_scan.odb
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
+cts: $(OUT)/6_cts.odb
 
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
@@ -43,6 +44,16 @@ ci:
 
 check-floorplan: $(OUT)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# clock insertion, skew and balance at both corners in both modes
+check-clocks: $(OUT)/6_cts.odb
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Rewrite a stage's digest only when the content of its inputs changes, so
 # that a fresh checkout with new file dates reruns nothing.
@@ -104,3 +115,13 @@ $(OUT)/5_stitch.odb: $(OUT)/stitch.digest
 
 check-scan: $(OUT)/5_stitch.odb
 	scripts/check_scan
+
+# clock trees
+CTS_INPUT ?= $(OUT)/5_stitch.odb
+export CTS_INPUT
+
+$(OUT)/cts.digest: $(CTS_INPUT) flow/cts.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/6_cts.odb: $(OUT)/cts.digest
+	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl

@@ -1,0 +1,182 @@
+# Clock tree synthesis
+
+source flow/open.tcl
+
+# Load the fast corner beside the slow one for hold
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+read_db $::env(CTS_INPUT)
+set block [ord::get_db_block]
+read_sdc constraints/${level}_func.sdc
+
+# Set the wire models and routing layers
+source $rc_settings
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $resizer_dont_use
+
+# Pick the tree's cells and wires by kit
+# ASAP7 clock wires are estimated on M5 (19 ohm/um), because the platform's
+# clock default of 51 ohm/um would add buffers the routed tree does not need.
+# SG13G2 leaves are held to 8 sinks and the root to 150 um between buffers,
+# because Liberty's fanout limit of 8 binds the clock nets too. Its tree
+# leaves out sg13g2_buf_16, which filled the intake's flop rows past what
+# the legalizer could place.
+switch $kit {
+  asap7 {
+    set_wire_rc -clock -layer M5
+    set tree_options {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                      -root_buf BUFx12_ASAP7_75t_L}
+    set clock_wire_limit 40
+    set delay_cell BUFx4_ASAP7_75t_L
+    set hold_margin 6
+    set balance_limit 25
+  }
+  sg13g2 {
+    set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8}
+                      -root_buf sg13g2_buf_16
+                      -sink_clustering_size 8
+                      -distance_between_buffers 150}
+    set clock_wire_limit 300
+    set delay_cell sg13g2_buf_4
+    set hold_margin 0.03
+    set balance_limit 0.1
+  }
+}
+
+# Build both trees
+set start [clock seconds]
+clock_tree_synthesis {*}$tree_options -sink_clustering_enable -apply_ndr none
+
+# Buffer long clock wires, such as a leaf that reaches the reset
+# synchronizers in the west end from a cluster at the center, because their
+# clock pins would miss the clock-pin slew limit
+repair_clock_nets -max_wire_length $clock_wire_limit
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Clock trees built in [expr {[clock seconds] - $start}] s"
+
+# Mean late clock arrival at register clock pins. With both scenes loaded
+# the late arrival is the slow scene's.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the registers that capture a path from the other clock
+proc crossing_pins {from to} {
+  set pins {}
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    lappend pins {*}[get_pins -of_objects $inst -filter "is_clock"]
+  }
+  if {![llength $pins]} {
+    error "no path from $from to $to"
+  }
+  return $pins
+}
+
+# Delay the earlier tree at its root until the crossing registers of both
+# clocks see the same mean arrival within a buffer's delay
+set core_pins [crossing_pins clk_axi clk_core]
+set axi_pins [crossing_pins clk_core clk_axi]
+puts "Crossing registers: [llength $core_pins] on clk_core, [llength $axi_pins] on clk_axi"
+set added 0
+set step 0.0
+while 1 {
+  set core_mean [mean_arrival $core_pins]
+  set axi_mean [mean_arrival $axi_pins]
+  set difference [expr {$core_mean - $axi_mean}]
+  puts [format "Mean arrival clk_core %.3f clk_axi %.3f difference %.3f" $core_mean $axi_mean $difference]
+  if {$added > 0} {
+    set step [expr {($last_difference - abs($difference)) / $count}]
+  }
+  if {abs($difference) <= $balance_limit / 2.0 || $added >= 40} {
+    break
+  }
+
+  # Add one buffer first, then as many as the measured step calls for
+  set count 1
+  if {$step > 0} {
+    set count [expr {max(1, int(abs($difference) / $step))}]
+  }
+  set clock [expr {$difference > 0 ? "clk_axi" : "clk_core"}]
+  for {set i 0} {$i < $count} {incr i} {
+    set root_net [[$block findBTerm $clock] getNet]
+    set root_buffer [[lindex [$root_net getITerms] 0] getInst]
+    lassign [$root_buffer getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$root_net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${clock}_balance_$added
+    incr added
+  }
+  set last_difference [expr {abs($difference)}]
+  estimate_parasitics -placement
+}
+puts "Added $added balance buffers"
+
+# Legalize the tree
+join_columns $block
+detailed_placement -max_displacement {100 20}
+estimate_parasitics -placement
+
+# Read the constraints again, so that port budgets count from the tree's
+# mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+
+# Slack summary: setup at the slow corner, hold at the fast one
+proc corner_summary {title} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list $title]
+  lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
+  lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
+  lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3]"
+  return [join $lines "\n"]
+}
+
+# Report timing before repair
+estimate_parasitics -placement
+set before [corner_summary "Timing after the tree, before repair"]
+puts $before
+
+# Repair setup, then hold with a margin, and legalize. A second round
+# repairs what legalization moved.
+set start [clock seconds]
+foreach round {placed legalized} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 10
+  repair_timing -hold -hold_margin $hold_margin
+  join_columns $block
+  detailed_placement -max_displacement {100 20}
+}
+optimize_mirroring
+check_placement -verbose
+puts "Timing repaired in [expr {[clock seconds] - $start}] s"
+
+# Connect the new cells to the supplies
+global_connect
+check_supplies $block
+
+# Report timing at both corners
+estimate_parasitics -placement
+set after [corner_summary "Timing after repair"]
+puts $after
+set report [open $out/cts_timing.rpt w]
+puts $report "$before\n\n$after\n"
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/cts_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/cts_timing.rpt
+report_clock_latency -digits 3 >> $out/cts_timing.rpt
+report_design_area >> $out/cts_timing.rpt
+report_design_area
+
+write_db $out/6_cts.odb
