@@ -46,6 +46,15 @@ modes = ["shift"]
 input_ns = [0.0, 4.9]
 output_ns = [0.0, 4.9]
 
+# scan data gets 40% of its clock's period at each side, in both modes
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
