@@ -106,4 +106,29 @@ Test
 In functional mode tie ``scan_en`` and ``scan_mode`` low. In scan shift drive
 both high: ``scan_mode`` then takes the resets straight from the ports, and
 ``scan_en`` opens every clock gate. There are 16 chains, ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 are on clk_core and chain 15 on clk_axi.
+``scan_out[i]``, stitched by location in layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverting on wus_asap7
+   * - 0 to 6
+     - clk_core
+     - 711
+     - yes
+   * - 7 to 14
+     - clk_core
+     - 710
+     - no
+   * - 15
+     - clk_axi
+     - 752
+     - no
+
+The ASAP7 scan flip-flop has only an inverted output, so a chain of odd
+length returns its input inverted there. The SG13G2 chains never invert. The
+four asynchronous-clear flip-flops of the reset synchronizers are the only
+flip-flops outside the chains.

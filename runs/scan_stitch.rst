@@ -42,7 +42,7 @@ asynchronous-clear flip-flops of the reset synchronizers stay out of the
 chains. No chain ended on a synchronizer's first stage
 (``u_reset_core.u_retime.first`` and ``u_reset_axi.u_retime.first``), so the
 stage's swap for that case was not exercised. On ASAP7 the scan output is
-QN, so chains 0 to 6 and 15, of odd length, return their input inverted.
+QN, so chains 0 to 6, of odd length, return their input inverted.
 
 Repair and legalization
 -----------------------
