@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture cts check-clocks FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture cts check-clocks groute FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -26,6 +26,7 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 cts: $(OUT)/6_cts.odb
+groute: $(OUT)/7_groute.odb
 
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
@@ -125,3 +126,10 @@ $(OUT)/cts.digest: $(CTS_INPUT) flow/cts.tcl $(SDC) $(STAGE_TOOLS) FORCE
 
 $(OUT)/6_cts.odb: $(OUT)/cts.digest
 	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl
+
+# global routing
+$(OUT)/groute.digest: $(OUT)/6_cts.odb flow/groute.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/7_groute.odb: $(OUT)/groute.digest
+	$(OPENROAD) -log $(OUT)/groute.log flow/groute.tcl
