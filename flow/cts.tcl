@@ -122,9 +122,25 @@ while 1 {
 }
 puts "Added $added balance buffers"
 
+# Legalize within the columns, or else without their fences. On SG13G2 the
+# fenced legalizer can fail in the dense flop rows once the tree's buffers
+# are added (DPL-0017), although free sites lie within reach.
+proc legalize {block} {
+  join_columns $block
+  if {![catch {detailed_placement -max_displacement {100 20}} message]} {
+    return
+  }
+  puts "Legalizing without the column fences after $message"
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  detailed_placement -max_displacement {100 20}
+}
+
 # Legalize the tree
-join_columns $block
-detailed_placement -max_displacement {100 20}
+legalize $block
 estimate_parasitics -placement
 
 # Read the constraints again, so that port budgets count from the tree's
@@ -155,8 +171,7 @@ foreach round {placed legalized} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 10
   repair_timing -hold -hold_margin $hold_margin
-  join_columns $block
-  detailed_placement -max_displacement {100 20}
+  legalize $block
 }
 optimize_mirroring
 check_placement -verbose
