@@ -69,5 +69,46 @@ overflow and DRC are not measured before the clock tree and routing.
      - 1,183,493 um2 (60%)
      - scan_stitch.rst
 
+   * - cts-asap7-3
+     - wus_asap7
+     - global route from the run 3 tree, placed database of trial-asap7-2
+     - -876 ps (-32.2 ps after the tree)
+     - -113.4 ns
+     - -126 ps fast (+5.6 ps after the tree)
+     - 88,196
+     - not run
+     - 9,476 um2 (63%)
+     - cts_groute.rst
+   * - cts-sg13g2-3
+     - wus_sg13g2
+     - global route from the run 3 tree, placed database of trial-sg13g2-1
+     - -0.551 ns (-0.297 ns after the tree)
+     - -66.3 ns
+     - +0.017 ns fast
+     - 0
+     - not run
+     - 1,298,499 um2 (66%)
+     - cts_groute.rst
+   * - cts-asap7-stitch
+     - wus_asap7
+     - clock tree from 5_stitch.odb, flow dab90c7
+     - -29.2 ps
+     - -144.2 ps
+     - +1.8 ps fast
+     - not run
+     - not run
+     - 9,917 um2 (66%)
+     - cts_groute.rst
+   * - cts-sg13g2-stitch
+     - wus_sg13g2
+     - clock tree from 5_stitch.odb, flow 9dedb24
+     - -0.240 ns
+     - -1.589 ns
+     - +0.012 ns fast
+     - not run
+     - not run
+     - 1,304,191 um2 (66%)
+     - cts_groute.rst
+
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.
