@@ -15,8 +15,8 @@ Clock trees
 -----------
 
 Both trees are built in one call to the tree builder, with the clock gates
-inside the tree. Run 1 showed two faults. The clock gates and the reset
-synchronizers in the west end were clustered with registers at the center,
+inside the tree. Run 1 showed two faults. The reset synchronizers in the west
+end were clustered with registers at the center,
 so a leaf wire of about 87 um on ASAP7 gave clock-pin slews of 152 ps at
 ``u_reset_axi.u_second/CLK`` (limit 60 ps), and 28 register clock pins on
 SG13G2 were over 150 ps (worst 607 ps). ``repair_clock_nets`` now buffers
@@ -38,7 +38,7 @@ than half the limit. It took 6 buffers on ASAP7 and 12 on SG13G2.
 
 In run 2 setup repair reached +0.1 ps on ASAP7, but the final legalization
 left -88 ps on ``u_noise.low_low_q[14]``, where the capture flop's clock is
-31 ps earlier than the launch flop's. Repair now runs in two rounds, each
+48 ps earlier than the launch flop's. Repair now runs in two rounds, each
 followed by legalization, as placement does.
 
 .. list-table:: Development runs from 4_place.odb, run 3 as committed
