@@ -216,6 +216,12 @@ reached, since its fenced legalization passed.
      - 21 min 9 s
      - 3 min 37 s
 
+On the stitched ASAP7 database the first legalization after the tree moved
+cells by 3.1 um on average and raised the wire length by 54%, against
+0.5 um and 7% from the placed database, although the stitched database
+passes check_placement. That explains most of the -528 ps after the tree.
+Its cause was not found.
+
 The stitched chains run from each flip-flop's output to a neighbour's scan
 input, and the func SDC times those scan inputs too. With the skew above,
 ASAP7 needed 5,613 hold buffers (4.3% of area), against 190 without the
