@@ -21,12 +21,15 @@ hardened as two flat macros:
 Both levels are placed at full size (LANES = 2) at the product clock, and
 their slow-corner slack after placement is within 5% of the period. The
 testbench passes all twelve runs on both levels, coverage and mutants pass,
-and CI places both levels and runs the sign-off command's early checks on
-them. Nothing is signed off: the clock trees, scan chain stitching, routing,
-GDS and the full sign-off run are not built yet, and every check that needs
-them stands in `signoff/pending`. The figures below come from RTL commit
-b5b8599 and flow commit a7250f5 (runs/README.rst, rows trial-asap7-2 and
-trial-sg13g2-1), and from the bench at commit 56ded33.
+and CI places both levels, stitches the 16 scan chains, flushes them in
+simulation, and runs the sign-off command's early checks on the stitched
+databases. Trial clock trees and global routing have run on both levels
+(runs/cts_groute.rst), but not detailed routing, so nothing is signed off:
+every check that needs a routed database, a final netlist or GDS stands in
+`signoff/pending`. The placement figures below come from RTL commit b5b8599
+and flow commit a7250f5 (runs/README.rst, rows trial-asap7-2 and
+trial-sg13g2-1), reproduced exactly by a CI run from a clean checkout, and
+the bench figures from the bench at commit 56ded33.
 
 Open:
 - Cells at synthesis are above the plan on both kits (58,014 against 46,000
@@ -34,8 +37,11 @@ Open:
   and flip-flops are 11,413 against about 9,000.
 - The ASAP7 grid carries narrow M7 straps to join M6 to M8, which the plan
   keeps for signals.
-- Clock trees, hold, routing, IR drop, DRC, LVS, the scan flush and the
-  four-state reset check have not been run.
+- Clock trees are trial runs: after repair, ASAP7 is at -29.2 ps setup and
+  +1.8 ps hold, SG13G2 at -0.240 ns and +0.012 ns, with whole-die skew far
+  above the in-lane targets (181 ps and 1.04 ns). ASAP7 global routing
+  overflows. Detailed routing, IR drop, DRC, LVS, GDS and the four-state
+  reset check have not been run.
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
@@ -56,7 +62,9 @@ Open:
 | bench runs passing | 12 of 12 | 12 of 12 | signoff --only bench |
 | line and branch coverage (at least 90%) | pass | | signoff --only coverage |
 | mutants caught (26 of 30, 14 of 20 in control) | 29 of 30, 17 of 20 | | signoff --only mutants |
-| hold, IR drop, DRC, LVS, power | not run | not run | |
+| scan chains flushed, 16 chains of 710 to 752 flip-flops | 16 of 16 | 16 of 16 | make check-scan (runs/scan_stitch.rst, CI) |
+| clk_core to clk_axi insertion difference at the crossing registers, slow corner (own limit 25 ps / 100 ps) | -2.2 ps | -28 ps | trial tree, runs/cts_groute.rst |
+| hold, IR drop, DRC, LVS, power | not signed off: hold from the trial tree only | same | |
 
 ## Layout of the repository
 
@@ -87,5 +95,7 @@ make ci                              # the test command: what CI runs
 make synth LEVEL=wus_asap7           # or wus_sg13g2
 make place LEVEL=wus_asap7           # synthesis, scan swap, floorplan, grid, placement
 make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed database
+make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
+make cts check-clocks groute LEVEL=wus_asap7 # trial clock tree, its check, global routing
 python3 model/gen_cases.py --check   # the committed cases match the model
 ```
