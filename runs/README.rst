@@ -91,7 +91,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - cts_groute.rst
    * - cts-asap7-stitch
      - wus_asap7
-     - clock tree from 5_stitch.odb, flow dab90c7
+     - clock tree from 5_stitch.odb, flow 9dedb24
      - -29.2 ps
      - -144.2 ps
      - +1.8 ps fast

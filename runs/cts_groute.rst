@@ -173,8 +173,8 @@ Runs on the stitched databases
 ------------------------------
 
 These runs are the committed stage, ``make cts`` from ``5_stitch.odb``. The
-ASAP7 run came before the fence fallback below, which it would not have
-reached, since its fenced legalization passed.
+ASAP7 run was repeated with the fence fallback below, which it did not
+reach, and gave the same figures.
 
 .. list-table::
    :header-rows: 1
