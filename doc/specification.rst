@@ -428,8 +428,8 @@ and scan on the west end.
    * - lane 0 (and lane 1 at four lanes)
      - lane pipeline on its inner side, banks spread outward
    * - center
-     - intake and noise on the south half under the ``re_`` pins, sequencer,
-       detector, AXI slave and registers on the north half
+     - intake, noise and sequencer on the south band under the ``re_`` pins,
+       detector, AXI slave and registers on the north band
    * - lane 1 (lanes 2 and 3 at four lanes)
      - mirror of lane 0
 
@@ -440,3 +440,34 @@ and M9 straps across it, with the supply pins on M9. The SG13G2 grid has Metal1
 rails, Metal5 straps along the long axis and TopMetal1 straps across it, with
 the supply pins on TopMetal1 and nothing on TopMetal2, which is left to the
 chip. The static IR drop is at most 3% (ASAP7) and 2% (SG13G2) of the supply.
+
+Each region is a placement fence sized by the padded cell area of its units,
+so every fence starts at the same density. The center is split into two
+bands, each sized the same way, because a single center fence left its
+middle empty and packed its corners.
+
+The outline was fixed at RTL freeze, from the first synthesis with scan
+flip-flops at 58% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Cell area with scan flip-flops
+   * - wus_asap7
+     - 307.80 x 51.30
+     - 305.64 x 49.14
+     - 8,621 um2
+   * - wus_sg13g2
+     - 2862.08 x 715.52
+     - 2842.08 x 695.52
+     - 1,135,421 um2
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b5b8599, with LANES = 2 on both kits. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, and the change names it.

@@ -38,15 +38,20 @@ source $track_settings
 
 # Split the core into columns from west to east: a west end for clock,
 # reset and scan entry, the western lanes, the center units and the
-# eastern lanes, each as wide as its share of the cell area.
+# eastern lanes, each as wide as its share of the cell area. The area
+# counts the site of padding that placement keeps at each side of a cell,
+# because a unit of small cells, such as the sequencer's multiplexers, needs
+# more room than its bare area.
 proc group_area {block patterns} {
+  global site_width
   set area 0.0
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set width [expr {double([$master getWidth]) / $dbu + 2 * $site_width}]
+        set area [expr {$area + $width * [$master getHeight] / $dbu}]
         break
       }
     }
@@ -54,12 +59,21 @@ proc group_area {block patterns} {
   return $area
 }
 
-set center_patterns {u_intake.* u_noise.* u_sequencer.* u_detector.* u_axi_slave.* u_regs.*}
+# The center column is cut into two bands: intake, noise and the sequencer,
+# which reads the intake's symbol banks, under the re_ pins in the south,
+# and detector, AXI slave and registers under the north pins. A single
+# center fence left its middle nearly empty and packed the corners to 90-100%
+# density, where global routing overflowed. A band of the sequencer alone
+# came out at 94% of placement's inflated area against 74% for the others.
+set center_bands {
+  center_south {u_intake.* u_noise.* u_sequencer.*}
+  center_north {u_detector.* u_axi_slave.* u_regs.*}
+}
 set columns {}
 for {set lane 0} {$lane < $lanes / 2} {incr lane} {
   lappend columns lane_$lane [list u_lane_$lane.*]
 }
-lappend columns center $center_patterns
+lappend columns center [concat {*}[dict values $center_bands]]
 for {set lane [expr {$lanes / 2}]} {$lane < $lanes} {incr lane} {
   lappend columns lane_$lane [list u_lane_$lane.*]
 }
@@ -70,18 +84,14 @@ dict for {name patterns} $columns {
   dict set column_area $name [group_area $block $patterns]
   set grouped_area [expr {$grouped_area + [dict get $column_area $name]}]
 }
-set x [expr {$m + $west_share * $core_width}]
-dict for {name patterns} $columns {
-  set width [expr {(1 - $west_share) * $core_width * [dict get $column_area $name] / $grouped_area}]
-  set x_end [expr {$x + $width}]
-  dict set column_span $name [list $x $x_end]
-  puts [format "Column %-8s %8.1f um2  x %.2f to %.2f um" $name [dict get $column_area $name] $x $x_end]
 
-  # Fence the column's instances
+# Fence a group of instances in a box given in um
+proc fence {block name patterns x y x_end y_end} {
+  set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($m * $dbu)}] \
-    [expr {round($x_end * $dbu)}] [expr {round(($m + $core_height) * $dbu)}]
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($x_end * $dbu)}] [expr {round($y_end * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -94,7 +104,29 @@ dict for {name patterns} $columns {
     }
   }
   if {$members == 0} {
-    error "column $name matches no instance"
+    error "fence $name matches no instance"
+  }
+}
+
+set x [expr {$m + $west_share * $core_width}]
+dict for {name patterns} $columns {
+  set width [expr {(1 - $west_share) * $core_width * [dict get $column_area $name] / $grouped_area}]
+  set x_end [expr {$x + $width}]
+  dict set column_span $name [list $x $x_end]
+  puts [format "Column %-8s %8.1f um2  x %.2f to %.2f um" $name [dict get $column_area $name] $x $x_end]
+
+  # Fence a lane whole, and the center band by band on whole rows
+  if {$name ne "center"} {
+    fence $block $name $patterns $x $m $x_end [expr {$m + $core_height}]
+  } else {
+    set y $m
+    dict for {band band_patterns} $center_bands {
+      set band_rows [expr {round($rows * [group_area $block $band_patterns] / [dict get $column_area center])}]
+      set y_end [expr {$band eq "center_north" ? $m + $core_height : $y + $band_rows * $row_height}]
+      puts [format "Band   %-13s y %.2f to %.2f um" $band $y $y_end]
+      fence $block $band $band_patterns $x $y $x_end $y_end
+      set y $y_end
+    }
   }
   set x $x_end
 }

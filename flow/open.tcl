@@ -32,16 +32,19 @@ proc check_supplies {block} {
   }
 }
 
-# Put each cell that no column holds, such as a repair buffer, into the
-# column that it lies in, because the legalizer keeps other cells out of
-# every column. Cells west of the columns stay free in the west end, and
-# cells beyond the east end join the last column.
+# Put each cell that no fence holds, such as a repair buffer, into the
+# fence nearest to it, because the legalizer keeps other cells out of every
+# fence. Cells west of the fences stay free in the west end.
 proc join_columns {block} {
-  set columns {}
+  set fences {}
+  set west_edge ""
   foreach group [$block getGroups] {
-    lappend columns [list [[lindex [[$group getRegion] getBoundaries] 0] xMin] $group]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    if {$west_edge eq "" || [$box xMin] < $west_edge} {
+      set west_edge [$box xMin]
+    }
   }
-  set columns [lsort -integer -index 0 $columns]
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
@@ -49,16 +52,44 @@ proc join_columns {block} {
     }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set found "NULL"
-    foreach column $columns {
-      if {$x >= [lindex $column 0]} {
-        set found [lindex $column 1]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$west_edge eq "" || $x < $west_edge} {
+      continue
+    }
+    set nearest ""
+    foreach fence $fences {
+      lassign $fence x_min y_min x_max y_max group
+      set dx [expr {max($x_min - $x, 0, $x - $x_max)}]
+      set dy [expr {max($y_min - $y, 0, $y - $y_max)}]
+      set distance [expr {$dx + $dy}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set found $group
       }
     }
-    if {$found ne "NULL"} {
-      $found addInst $inst
-      incr joined
-    }
+    $found addInst $inst
+    incr joined
   }
-  puts "Joined $joined cells to their columns"
+  puts "Joined $joined cells to their fences"
+}
+
+# Legalize within the fences, first within 100 um and 20 um of each cell,
+# then within 400 um and 100 um, and last without the fences. A cell that no
+# fence holds, such as a new tie cell, can otherwise find no free site
+# nearby in the dense flip-flop rows (DPL-0017, DPL-0036).
+proc legalize {block} {
+  join_columns $block
+  foreach displacement {{100 20} {400 100}} {
+    if {![catch {detailed_placement -max_displacement $displacement} message]} {
+      return
+    }
+    puts "Legalizing within $displacement um failed: $message"
+  }
+  puts "Legalizing without the fences"
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  detailed_placement -max_displacement {400 100}
 }

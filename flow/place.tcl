@@ -25,9 +25,70 @@ source $rc_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $resizer_dont_use
 
-# Place globally, driven by timing. The placer's own buffers are dropped,
-# because they would join no column.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+# Place globally, driven by timing and by routing congestion. The placer's
+# own buffers are dropped, because they would join no fence.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -density $place_density -pad_left 1 -pad_right 1
+
+# Split each tie net into ties of at most 16 loads, each placed at the
+# middle of its loads. On SG13G2 one tie cell held the reset pins of every
+# flip-flop without a reset, and repair_tie_fanout gives each load a tie of
+# its own, which crowds the flip-flop rows.
+proc split_tie_nets {block cell pin max_loads} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set keyed {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list [expr {$x / (20 * $dbu)}] $y $iterm]
+      }
+    }
+    if {[llength $keyed] <= $max_loads} {
+      continue
+    }
+
+    # Order the loads in 20 um columns from south to north, and give each
+    # run of them a tie of its own
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    for {set first $max_loads} {$first < [llength $keyed]} {incr first $max_loads} {
+      set chunk [lrange $keyed $first [expr {$first + $max_loads - 1}]]
+      set name "[$inst getName]_split_$added"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm $pin] connect $tie_net
+      set x_sum 0
+      set y_sum 0
+      foreach entry $chunk {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $tie_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $tie setLocation [expr {$x_sum / [llength $chunk]}] [expr {$y_sum / [llength $chunk]}]
+      $tie setPlacementStatus PLACED
+
+      # Fence the tie with its first load
+      set group [[[lindex $chunk 0 2] getInst] getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $tie
+      }
+      incr added
+    }
+  }
+  puts "Added $added $cell cells"
+}
+foreach tie [list $tie_high $tie_low] {
+  split_tie_nets $block {*}$tie 16
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -63,8 +124,7 @@ foreach round {placed legalized} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 10
   remove_buffer_chains $block
-  join_columns $block
-  detailed_placement -max_displacement {100 20}
+  legalize $block
 }
 optimize_mirroring
 check_placement -verbose

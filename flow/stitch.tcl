@@ -185,9 +185,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $resizer_dont_use
 
 # Buffer the long scan port nets, and repair the setup paths that the added
-# scan input loads slowed
+# scan input loads slowed. Scan enable and scan mode are freed from their
+# case analysis here, because the repair leaves a constant net unbuffered
+# and scan enable reaches every flip-flop.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10
 join_columns $block
@@ -213,7 +217,7 @@ foreach inst [$block getInsts] {
 puts "Pulled $pulled cells inside their fences"
 
 # Legalize the added and resized cells
-detailed_placement -max_displacement {100 20}
+legalize $block
 check_placement -verbose
 global_connect
 check_supplies $block
