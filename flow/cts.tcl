@@ -34,6 +34,11 @@ switch $kit {
     set delay_cell BUFx4_ASAP7_75t_L
     set hold_margin 6
     set balance_limit 25
+    set gate_size_pattern {^ICGx(\d+)_ASAP7_75t_(\w+)$}
+    set gate_sizes {1 2 3 4 5}
+    set gate_cell_format ICGx%s_ASAP7_75t_%s
+    set gate_output_pin GCLK
+    set gate_slew_target 50
   }
   sg13g2 {
     set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8}
@@ -44,6 +49,11 @@ switch $kit {
     set delay_cell sg13g2_buf_4
     set hold_margin 0.03
     set balance_limit 0.1
+    set gate_size_pattern {^sg13g2_slgcp_(\d+)()$}
+    set gate_sizes {1}
+    set gate_cell_format sg13g2_slgcp_%s
+    set gate_output_pin GCLK
+    set gate_slew_target 0.125
   }
 }
 
@@ -122,25 +132,39 @@ while 1 {
 }
 puts "Added $added balance buffers"
 
-# Legalize within the columns, or else without their fences. On SG13G2 the
-# fenced legalizer can fail in the dense flop rows once the tree's buffers
-# are added (DPL-0017), although free sites lie within reach.
-proc legalize {block} {
-  join_columns $block
-  if {![catch {detailed_placement -max_displacement {100 20}} message]} {
-    return
-  }
-  puts "Legalizing without the column fences after $message"
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
-  detailed_placement -max_displacement {100 20}
-}
-
 # Legalize the tree
 legalize $block
+estimate_parasitics -placement
+
+# Upsize each clock gate whose output slew misses the register clock-pin
+# limit, because a bank entry's gate drives its flip-flops without a leaf
+# buffer. The limit applies at the typical corner and is held here at the
+# slow one.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp $gate_size_pattern $master_name -> size flavour]} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/$gate_output_pin] slew_max]
+  if {$slew <= $gate_slew_target} {
+    continue
+  }
+
+  # Take the smallest size whose drive, scaled from this one, meets the target
+  set needed [expr {$size * $slew / $gate_slew_target}]
+  set chosen [lindex $gate_sizes end]
+  foreach candidate [lreverse $gate_sizes] {
+    if {$candidate >= $needed} {
+      set chosen $candidate
+    }
+  }
+  if {$chosen > $size} {
+    replace_cell [$inst getName] [format $gate_cell_format $chosen $flavour]
+    incr upsized
+  }
+}
+puts "Upsized $upsized clock gates"
 estimate_parasitics -placement
 
 # Read the constraints again, so that port budgets count from the tree's

@@ -47,6 +47,14 @@ if {[file exists $out/groute_congestion.rpt]} {
 }
 puts "Congested cells reported: $congested"
 
+# Repair antennas with diodes on SG13G2. ASAP7 has no antenna rules.
+if {$kit eq "sg13g2"} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  check_antennas -report_file $out/groute_antennas.rpt
+  global_connect
+  check_supplies $block
+}
+
 # Report timing from global-route parasitics
 estimate_parasitics -global_routing
 set slow [sta::find_scene slow]
