@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan ci picture cts check-clocks groute FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture cts check-clocks check-clocks-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -43,11 +43,20 @@ picture: $(OUT)/4_place.odb
 ci:
 	scripts/ci.sh
 
-check-floorplan: $(OUT)/4_place.odb
+# every level to GDS, the sign-off command in every mode and corner, and
+# the project's own checks
+signoff:
+	scripts/signoff.sh
+
+check-floorplan: $(OUT)/4_place.odb check-floorplan-only
+
+check-floorplan-only:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # clock insertion, skew and balance at both corners in both modes
-check-clocks: $(OUT)/6_cts.odb
+check-clocks: $(OUT)/6_cts.odb check-clocks-only
+
+check-clocks-only:
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
@@ -84,7 +93,7 @@ $(OUT)/1_scan.odb: $(OUT)/scan.digest
 	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
 
 # floorplan
-$(OUT)/floorplan.digest: $(OUT)/1_scan.odb flow/floorplan.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/floorplan.digest: $(OUT)/1_scan.odb flow/floorplan.tcl $(wildcard flow/$(KIT)_tracks.tcl) $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/2_floorplan.odb: $(OUT)/floorplan.digest
@@ -133,3 +142,40 @@ $(OUT)/groute.digest: $(OUT)/6_cts.odb flow/groute.tcl $(SDC) $(STAGE_TOOLS) FOR
 
 $(OUT)/7_groute.odb: $(OUT)/groute.digest
 	$(OPENROAD) -log $(OUT)/groute.log flow/groute.tcl
+
+# detailed routing and fill, at a thread count of its own
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
+.PHONY: route final gds views
+route: $(OUT)/8_route.odb
+
+$(OUT)/route.digest: $(OUT)/7_groute.odb flow/route.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/8_route.odb: $(OUT)/route.digest
+	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
+
+# final database, netlists, abstract and parasitics
+final: $(OUT)/final.odb
+
+$(OUT)/final.digest: $(OUT)/8_route.odb flow/final.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/final.odb: $(OUT)/final.digest
+	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
+
+# GDS from the final DEF and the kit's cell layouts
+gds: $(OUT)/final.gds
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
+	$${PYTHON_EXE:-python3} flow/gds.py
+
+# hand-off views: Liberty at each sign-off corner, constraints by mode
+CORNERS = slow typical fast
+views: $(foreach corner,$(CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/final.gds
+	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL).sdc $(OUT)/views/
+	cp $(OUT)/final.gds $(OUT)/views/$(LEVEL).gds
+	ls -l $(OUT)/views
+
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/final.odb flow/views.tcl
+	CORNER=$* $(OPENROAD) -log $(OUT)/views_$*.log flow/views.tcl

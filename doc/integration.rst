@@ -132,3 +132,41 @@ The ASAP7 scan flip-flop has only an inverted output, so a chain of odd
 length returns its input inverted there. The SG13G2 chains never invert. The
 four asynchronous-clear flip-flops of the reset synchronizers are the only
 flip-flops outside the chains.
+
+Hand-off views
+--------------
+
+``make views LEVEL=wus_asap7`` (or ``wus_sg13g2``) builds the level from its
+RTL to GDS and writes the views to ``build/LEVEL/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``LEVEL.gds``, streamed from the final database with the kit's cell layouts
+   * - abstract
+     - ``LEVEL.lef``, with the occupied routing layers blocked over the whole macro
+   * - netlist
+     - ``LEVEL.v`` without tap and fill cells, ``LEVEL_power.v`` with supply pins
+   * - timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, one corner each
+   * - parasitics
+     - ``LEVEL.spef``, extracted with the kit's OpenRCX rules
+   * - constraints
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, each reading ``LEVEL.sdc``
+
+Each timing model is written in a session that loads only its own corner,
+because a second corner's delays leak into the model when both are loaded.
+The inputs are driven ideally while the model is written, so that the chip's
+own driver is not counted twice. The constraints call ``at_mean_arrival``
+from the sign-off command's SDC helpers to count the port budgets from the
+mean clock arrival at the registers, so read them where that helper is
+installed, or replace each call with the clock's insertion from the timing
+model.
+
+Each level is flat: it holds no hardened partition, so the sign-off
+command's timing of a level is its flat timing, and no separate flat timing
+run is needed. In a chip the macro is a partition, and the chip's own flat
+timing must read the macro's netlist and parasitics.

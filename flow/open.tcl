@@ -73,23 +73,31 @@ proc join_columns {block} {
   puts "Joined $joined cells to their fences"
 }
 
-# Legalize within the fences, first within 100 um and 20 um of each cell,
-# then within 400 um and 100 um, and last without the fences. A cell that no
-# fence holds, such as a new tie cell, can otherwise find no free site
-# nearby in the dense flip-flop rows (DPL-0017, DPL-0036).
+# Legalize with the fences lifted, and put them back after. The legalizer
+# fills a fence from its edges inward where it cannot keep the cells in
+# place: lane 1 of ASAP7 came out with an empty middle and edges at 90-100%
+# density, where global routing overflowed, and SG13G2 failed to legalize
+# (DPL-0017). Global placement has already kept each unit inside its fence,
+# and the legalizer moves cells by about a micron.
 proc legalize {block} {
   join_columns $block
-  foreach displacement {{100 20} {400 100}} {
-    if {![catch {detailed_placement -max_displacement $displacement} message]} {
-      return
-    }
-    puts "Legalizing within $displacement um failed: $message"
-  }
-  puts "Legalizing without the fences"
+  set fences {}
   foreach group [$block getGroups] {
     set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
-  detailed_placement -max_displacement {400 100}
+  detailed_placement -max_displacement {100 20}
+  foreach fence $fences {
+    lassign $fence name x_min y_min x_max y_max members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
 }

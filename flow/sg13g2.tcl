@@ -39,7 +39,7 @@ set core_margin 10.0
 set pin_sides {bottom {re_*} top {axi_* dec_* irq} left {clk_* rst_* scan_*}}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set track_settings $platform/make_tracks.tcl
+set track_settings flow/sg13g2_tracks.tcl
 set tap_cell {}
 set tap_distance 0
 

@@ -19,11 +19,16 @@ define_scene $corner -mode default -liberty [set ${corner}_libs]
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/${level}_${mode}.sdc
-source $rc_settings
-if {$kit eq "asap7"} {
-  set_wire_rc -clock -layer M5
+# Read extracted parasitics where given, else estimate them from placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $rc_settings
+  if {$kit eq "asap7"} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # The crossing limit is the in-lane skew target of the timing budget, so
 # that a crossing path sees no more skew than a path inside a lane.

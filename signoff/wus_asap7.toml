@@ -5,8 +5,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/wus_asap7/synth.v"
-odb = "build/wus_asap7/6_final.odb"
-gds = "build/wus_asap7/6_final.gds"
+odb = "build/wus_asap7/final.odb"
+gds = "build/wus_asap7/final.gds"
 
 # modes
 [[mode]]

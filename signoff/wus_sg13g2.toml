@@ -5,8 +5,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/wus_sg13g2/synth.v"
-odb = "build/wus_sg13g2/6_final.odb"
-gds = "build/wus_sg13g2/6_final.gds"
+odb = "build/wus_sg13g2/final.odb"
+gds = "build/wus_sg13g2/final.gds"
 
 # modes
 [[mode]]
