@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture cts check-clocks check-clocks-only groute signoff FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -38,6 +38,14 @@ picture: $(OUT)/4_place.odb
 	@mkdir -p doc/pictures
 	PICTURE_LAYERS="$(PICTURE_LAYERS_$(KIT))" STAGE=4_place PICTURE_DATA=$(OUT)/picture.txt $(OPENROAD) flow/picture.tcl
 	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture.txt doc/pictures/$(LEVEL)_place.png
+
+# layout picture of the routed design, with the top signal layers' wires
+PICTURE_WIRES_asap7 = M6 M7
+PICTURE_WIRES_sg13g2 = Metal4 Metal5
+picture-routed: $(OUT)/final.odb
+	@mkdir -p doc/pictures
+	PICTURE_LAYERS="$(PICTURE_LAYERS_$(KIT))" PICTURE_WIRES="$(PICTURE_WIRES_$(KIT))" STAGE=final PICTURE_DATA=$(OUT)/picture_routed.txt $(OPENROAD) flow/picture.tcl
+	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture_routed.txt doc/pictures/$(LEVEL)_routed.png
 
 # the test command of CI
 ci:

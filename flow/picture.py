@@ -12,7 +12,7 @@ colors = {
     "u_intake": "#3a9a4a", "u_noise": "#8ac06a", "u_sequencer": "#9a7ac0",
     "u_detector": "#c0a030", "u_regs": "#c06a9a", "u_axi_slave": "#e0b0d0",
     "u_reset_core": "#000000", "u_reset_axi": "#000000", "other": "#a0a0a0",
-    "straps": "#606060", "pins": "#000000", "outline": "#000000",
+    "straps": "#606060", "wires": "#303030", "pins": "#000000", "outline": "#000000",
 }
 
 # Collect the boxes by layer
@@ -42,6 +42,8 @@ with open(data) as stream:
             layer = layer_of(fields[1] if fields[1] in colors else "other")
         elif kind == "strap":
             layer = layer_of("straps")
+        elif kind == "wire":
+            layer = layer_of("wires")
         elif fields[1] in ("VDD", "VSS"):
             continue
         else:
@@ -61,7 +63,7 @@ for name, layer in layers.items():
     color = int(colors.get(name, "#a0a0a0")[1:], 16)
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 5 if name == "straps" else 0
+    properties.dither_pattern = {"straps": 5, "wires": 1}.get(name, 0)
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()

@@ -96,6 +96,14 @@ make synth LEVEL=wus_asap7           # or wus_sg13g2
 make place LEVEL=wus_asap7           # synthesis, scan swap, floorplan, grid, placement
 make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed database
 make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
-make cts check-clocks groute LEVEL=wus_asap7 # trial clock tree, its check, global routing
+make cts check-clocks LEVEL=wus_asap7 # clock trees and their check
+make route final LEVEL=wus_asap7     # global and detailed routing, fill, final database
+make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
+make signoff                         # both levels to GDS, the sign-off command and the own checks
 python3 model/gen_cases.py --check   # the committed cases match the model
 ```
+
+Each stage writes a checkpoint database under `build/LEVEL/` and runs again
+only when the content of its inputs changes. Placement, clock trees and
+global routing run at four threads (`THREADS`) and detailed routing at eight
+(`ROUTE_THREADS`), so that a run repeats exactly.
