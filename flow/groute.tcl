@@ -33,6 +33,7 @@ switch $kit {
 # Route globally, keeping the result even where it overflows, so that the
 # overflow can be judged. Twenty rounds of rerouting bound the run time,
 # because each round on ASAP7 takes about 30 s.
+file delete $out/groute_congestion.rpt
 set start [clock seconds]
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out/groute_congestion.rpt
