@@ -61,7 +61,7 @@ proc split_tie_nets {block cell pin max_loads} {
       set chunk [lrange $keyed $first [expr {$first + $max_loads - 1}]]
       set name "[$inst getName]_split_$added"
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_out]
       [$tie findITerm $pin] connect $tie_net
       set x_sum 0
       set y_sum 0
