@@ -597,3 +597,59 @@ What is not checked
   and the decision latency cover them only as a whole.
 * ``re_ready`` during the random traffic ahead of a reset, where START and
   STOP are written at random and no case file says where a window opens.
+
+Netlist and layout checks
+-------------------------
+
+``make signoff`` runs the sign-off command on each level and then the
+project's own checks, which cover what the command does not measure. Each of
+them was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad input that made it fail
+   * - ``scripts/check_scan``
+     - flushes a pattern through all 16 chains of the final netlist in
+       Verilator and compares every bit
+     - a chain broken in a copy of the netlist
+   * - ``scripts/check_reset``
+     - simulates the final netlist in Icarus with every flip-flop unknown,
+       holds both resets for the minimum length of the interface
+       specification, and requires ``re_ready``, ``dec_valid``, ``irq`` and
+       the AXI handshake outputs to be 0 or 1 in the 41 core cycles from the
+       last reset cycle
+     - a copy of the netlist with the ``irq`` flip-flop cut from its reset
+       (ASAP7) and one with ``axi_bvalid`` cut (SG13G2)
+   * - ``make check-floorplan``
+     - utilization of the core, cells inside their fences, pins on their
+       planned edges, signal routing under the locked top layer, nothing on
+       TopMetal2, scan flip-flops everywhere but in the reset synchronizers
+     - see the scan stitching record
+   * - ``make check-clocks``
+     - insertion, skew and the clk_core to clk_axi difference at the crossing
+       registers, at both corners and in both modes, the slew at every
+       clock-tree pin against any ``-clock_path`` limit of the SDC, and the
+       register clock-pin slew
+     - the placed database with no tree, and the SG13G2 constraints with a
+       clock-path limit of 0.3 ns added
+   * - ``scripts/check_vt_mix``
+     - shares of RVT, LVT and SLVT cells on ASAP7, leaving out taps, fill and
+       decaps; SLVT at most 25%, and RVT at least 30% for the ECO level
+     - databases with 27% SLVT and with 29.7% RVT written for the test
+   * - ``scripts/check_top_metal2``
+     - the TM2.bR spacing of the SG13G2 layout rules on the GDS, with KLayout
+     - ``tests/cases/top_metal2_break.gds`` from
+       ``tests/cases/gen_top_metal2.py``, which breaks it in five ways
+
+The reset check runs one case only: both resets together at the minimum
+length, released at one phase, with idle inputs. The other outputs that stay
+unknown after reset are reported without failing (``axi_rdata``, one bit each
+of ``axi_bresp`` and ``axi_rresp``, and most ``scan_out`` bits), because the
+interface specification leaves them open while their valid is low. The model
+is zero-delay, with 1 ps on each flip-flop's output so that a flip-flop
+behind a deeper clock path still takes the old value. ASAP7 is simulated on
+the kit's RVT models for every Vt flavour. The Vt shares count instances, not
+area or leakage.

@@ -1,16 +1,20 @@
 # Liberty timing model at one corner
 
-source flow/open.tcl
+# Read the kit with this corner's Liberty alone, because a second corner's
+# delays and conditions leak into the model when both are loaded
+source flow/$::env(KIT).tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
 set corner $::env(CORNER)
-
-# Load only this corner, because a second corner's delays leak into the
-# model when both are loaded
-if {$corner ne "slow"} {
-  foreach lib [set ${corner}_libs] {
-    read_liberty $lib
-  }
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
 }
-define_scene $corner -mode default -liberty [set ${corner}_libs]
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
 
 read_db $out/final.odb
 set ::clock_tree_built 1
@@ -21,5 +25,5 @@ read_spef $out/views/$level.spef
 # would be counted into every arc of the model
 set_drive 0 [all_inputs]
 
-write_timing_model -scene $corner -library_name ${level}_$corner -cell_name [[ord::get_db_block] getName] $out/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name [[ord::get_db_block] getName] $out/views/${level}_$corner.lib
 puts "Wrote $out/views/${level}_$corner.lib"
