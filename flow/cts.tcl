@@ -132,39 +132,10 @@ while 1 {
 }
 puts "Added $added balance buffers"
 
-# Legalize, widening the window where the tree's buffers crowd a flip-flop
-# bank. SG13G2 failed within 100 um and 20 um on the intake's symbol banks
-# (DPL-0036). The failed try has already lifted the fences, so they are
-# noted first and put back after.
-proc legalize_widening {block} {
-  join_columns $block
-  set fences {}
-  foreach group [$block getGroups] {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    lappend fences [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
-  }
-  if {![catch {legalize $block} message]} {
-    return
-  }
-  puts "Legalizing within 100 um and 20 um failed: $message"
-  detailed_placement -max_displacement {400 100}
-  foreach fence $fences {
-    lassign $fence name x_min y_min x_max y_max members
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_min $y_min $x_max $y_max
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-      set box [$inst getBBox]
-      if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
-# Legalize the tree
-legalize_widening $block
+# Legalize the tree, widening the window where the tree's buffers crowd a
+# flip-flop bank. SG13G2 failed within 100 um and 20 um on the intake's
+# symbol banks (DPL-0036).
+legalize $block {{100 20} {400 100}}
 estimate_parasitics -placement
 
 # Upsize each clock gate whose output slew misses the register clock-pin
@@ -226,7 +197,7 @@ foreach round {placed legalized} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 10
   repair_timing -hold -hold_margin $hold_margin
-  legalize_widening $block
+  legalize $block {{100 20} {400 100}}
 }
 optimize_mirroring
 check_placement -verbose

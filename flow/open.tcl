@@ -79,7 +79,7 @@ proc join_columns {block} {
 # density, where global routing overflowed, and SG13G2 failed to legalize
 # (DPL-0017). Global placement has already kept each unit inside its fence,
 # and the legalizer moves cells by about a micron.
-proc legalize {block} {
+proc legalize {block {windows {{100 20}}}} {
   join_columns $block
   set fences {}
   foreach group [$block getGroups] {
@@ -89,7 +89,16 @@ proc legalize {block} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
-  detailed_placement -max_displacement {100 20}
+
+  # Try each window in turn, from the narrowest
+  set failure ""
+  foreach window $windows {
+    if {![catch {detailed_placement -max_displacement $window} failure]} {
+      set failure ""
+      break
+    }
+    puts "Legalizing within $window um failed: $failure"
+  }
 
   # Put the fences back, leaving out the few cells that now straddle a fence
   # edge, which check_placement would count as region violations
@@ -110,4 +119,7 @@ proc legalize {block} {
     }
   }
   puts "Left $left_out cells that straddle a fence edge out of their fence"
+  if {$failure ne ""} {
+    error $failure
+  }
 }
