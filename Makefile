@@ -151,7 +151,7 @@ $(OUT)/groute.digest: $(OUT)/6_cts.odb flow/groute.tcl $(SDC) $(STAGE_TOOLS) FOR
 $(OUT)/7_groute.odb: $(OUT)/groute.digest
 	$(OPENROAD) -log $(OUT)/groute.log flow/groute.tcl
 
-# detailed routing and fill, at a thread count of its own
+# detailed routing, at a thread count of its own
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 .PHONY: route final gds views
@@ -163,10 +163,20 @@ $(OUT)/route.digest: $(OUT)/7_groute.odb flow/route.tcl $(STAGE_TOOLS) FORCE
 $(OUT)/8_route.odb: $(OUT)/route.digest
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
+# fill
+.PHONY: fill
+fill: $(OUT)/9_fill.odb
+
+$(OUT)/fill.digest: $(OUT)/8_route.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/9_fill.odb: $(OUT)/fill.digest
+	$(OPENROAD) -log $(OUT)/fill.log flow/fill.tcl
+
 # final database, netlists, abstract and parasitics
 final: $(OUT)/final.odb
 
-$(OUT)/final.digest: $(OUT)/8_route.odb flow/final.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/final.digest: $(OUT)/9_fill.odb flow/final.tcl $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/final.odb: $(OUT)/final.digest

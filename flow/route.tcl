@@ -6,21 +6,11 @@ read_db $out/7_groute.odb
 set block [ord::get_db_block]
 
 # Bound the router's repair rounds, so that a congested pass still ends
-# with its violations listed instead of running for hours. ASAP7 global
-# routing still overflows in lane 1, so its bound is lower.
-switch $kit {
-  asap7 {
-    set end_iteration 8
-    set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-  }
-  sg13g2 {
-    set end_iteration 20
-    set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-  }
-}
+# with its violations listed instead of running for hours
+set end_iteration [dict get {asap7 8 sg13g2 20} $kit]
 
 # Route the signal and clock nets
+file delete $out/route_drc.rpt
 set start [clock seconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/route_drc.rpt \
@@ -38,10 +28,5 @@ puts "Router violations left: $violations"
 
 # Check antennas on the routed wires
 check_antennas -report_file $out/route_antennas.rpt
-
-# Fill the empty sites and connect the fill to the supplies
-filler_placement $fill_cells
-global_connect
-check_supplies $block
 
 write_db $out/8_route.odb
