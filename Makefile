@@ -40,12 +40,13 @@ picture: $(OUT)/4_place.odb
 	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture.txt doc/pictures/$(LEVEL)_place.png
 
 # layout picture of the routed design, with the top signal layers' wires
-PICTURE_WIRES_asap7 = M6 M7
-PICTURE_WIRES_sg13g2 = Metal4 Metal5
-picture-routed: $(OUT)/final.odb
+# taken from the GDS
+PICTURE_WIRES_asap7 = 60/0 70/0
+PICTURE_WIRES_sg13g2 = 50/0 67/0
+picture-routed: $(OUT)/final.odb $(OUT)/final.gds
 	@mkdir -p doc/pictures
-	PICTURE_LAYERS="$(PICTURE_LAYERS_$(KIT))" PICTURE_WIRES="$(PICTURE_WIRES_$(KIT))" STAGE=final PICTURE_DATA=$(OUT)/picture_routed.txt $(OPENROAD) flow/picture.tcl
-	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture_routed.txt doc/pictures/$(LEVEL)_routed.png
+	PICTURE_LAYERS="$(PICTURE_LAYERS_$(KIT))" STAGE=final PICTURE_DATA=$(OUT)/picture_routed.txt $(OPENROAD) flow/picture.tcl
+	$${PYTHON_EXE:-python3} flow/picture.py $(OUT)/picture_routed.txt doc/pictures/$(LEVEL)_routed.png $(OUT)/final.gds $(PICTURE_WIRES_$(KIT))
 
 # the test command of CI
 ci:

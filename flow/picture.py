@@ -50,6 +50,19 @@ with open(data) as stream:
             layer = layer_of("pins")
         top.shapes(layer).insert(db.Box(x0, y0, x1, y1))
 
+# Add the signal wires of the chosen GDS layers, read from the final layout
+if len(sys.argv) > 3:
+    wires = db.Layout()
+    wires.read(sys.argv[3])
+    scale = wires.dbu / layout.dbu
+    for spec in sys.argv[4:]:
+        number, datatype = (int(value) for value in spec.split("/"))
+        index = wires.find_layer(number, datatype)
+        if index is None:
+            sys.exit(f"picture: no layer {spec} in {sys.argv[3]}")
+        region = db.Region(wires.top_cell().begin_shapes_rec(index))
+        top.shapes(layer_of("wires")).insert(region.transformed(db.ICplxTrans(scale)))
+
 # Colour each layer
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -45,25 +45,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Write the signal wires of the chosen layers
-if {[info exists ::env(PICTURE_WIRES)]} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      if {[lsearch -exact $::env(PICTURE_WIRES) $layer] >= 0} {
-        puts $stream "wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
-  }
-}
-
 # Write the pins
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {

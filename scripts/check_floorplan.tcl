@@ -116,21 +116,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
-      if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
-        lappend above "net [$net getName] on $layer_name"
-      }
-    }
-  }
-}
 report_check routing_layers [expr {$max_level <= $top_level && ![llength $above]}] \
-  "signal routing up to $max_routing_layer, locked top $top_layer [join [lrange $above 0 4] {; }]"
+  "signal routing and pins up to $max_routing_layer, locked top $top_layer [join [lrange $above 0 4] {; }]; routed wires are judged by the sign-off command's routing check"
 
 # Keep TopMetal2 empty on SG13G2
 if {[$tech findLayer TopMetal2] ne "NULL"} {
