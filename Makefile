@@ -136,7 +136,7 @@ check-scan: $(OUT)/5_stitch.odb
 	scripts/check_scan
 
 # clock trees
-CTS_INPUT ?= $(OUT)/5_stitch.odb
+CTS_INPUT = $(OUT)/5_stitch.odb
 export CTS_INPUT
 
 $(OUT)/cts.digest: $(CTS_INPUT) flow/cts.tcl $(SDC) $(STAGE_TOOLS) FORCE

@@ -74,3 +74,14 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, so the tester drives each domain's reset directly"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are whole 32-bit words, so the two low address bits select nothing, and the protection attributes are accepted and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
