@@ -109,6 +109,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - 1,304,191 um2 (66%)
      - cts_groute.rst
+   * - full-asap7-1
+     - wus_asap7
+     - sign-off, flow 208ecfc, make signoff at 7948955
+     - -254.4 ps (sign-off, SS)
+     - -7.52 ns
+     - -13.6 ps SS, -8.7 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 9,998 um2 (66.9%)
+     - full_pass.rst
+   * - full-sg13g2-1
+     - wus_sg13g2
+     - sign-off, flow 208ecfc, make signoff at 7948955
+     - -0.792 ns (sign-off, slow)
+     - -67.18 ns
+     - -66.1 ps slow, -62.6 ps fast
+     - 0
+     - 0 router, deck not finished
+     - 69.3% of the core
+     - full_pass.rst
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

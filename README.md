@@ -14,34 +14,31 @@ hardened as two flat macros:
 | wus_sg13g2 | IHP SG13G2 | 184.32 MHz | 92.16 MHz | 4:1 |
 | wus_asap7_eco | ASAP7 | leakage-recovery ECO on the closed wus_asap7 database | | |
 
-![wus_asap7 after placement, cells coloured by unit: lane 0 west, center, lane 1 east](doc/pictures/wus_asap7_place.png)
+![wus_asap7 routed, cells coloured by unit: lane 0 west, the center's two bands, lane 1 east](doc/pictures/wus_asap7_routed.png)
 
 ## Status
 
-Both levels are placed at full size (LANES = 2) at the product clock, and
-their slow-corner slack after placement is within 5% of the period. The
-testbench passes all twelve runs on both levels, coverage and mutants pass,
-and CI places both levels, stitches the 16 scan chains, flushes them in
-simulation, and runs the sign-off command's early checks on the stitched
-databases. Trial clock trees and global routing have run on both levels
-(runs/cts_groute.rst), but not detailed routing, so nothing is signed off:
-every check that needs a routed database, a final netlist or GDS stands in
-`signoff/pending`. The placement figures below come from RTL commit b5b8599
-and flow commit a7250f5 (runs/README.rst, rows trial-asap7-2 and
-trial-sg13g2-1), reproduced exactly by a CI run from a clean checkout, and
-the bench figures from the bench at commit 56ded33.
+Not signed off. The RTL is frozen at commit b5b8599 (LANES = 2), with the
+outline fixed (doc/specification.rst, RTL freeze). Both levels go through the
+whole flow to GDS and hand-off views, and `make signoff` has run to its end
+on both from a fresh checkout of commit 7948955, whose build folder held the
+stages built from the same files. Every miss stands in `signoff/pending` with
+its figure. The runs are recorded in runs/full_pass.rst, and the figures
+below come from those runs.
 
 Open:
-- Cells at synthesis are above the plan on both kits (58,014 against 46,000
-  on ASAP7, 57,514 against 30,000 on SG13G2) with the smallest lane count,
-  and flip-flops are 11,413 against about 9,000.
-- The ASAP7 grid carries narrow M7 straps to join M6 to M8, which the plan
-  keeps for signals.
-- Clock trees are trial runs: after repair, ASAP7 is at -29.2 ps setup and
-  +1.8 ps hold, SG13G2 at -0.240 ns and +0.012 ns, with whole-die skew far
-  above the in-lane targets (181 ps and 1.04 ns). ASAP7 global routing
-  overflows. Detailed routing, IR drop, DRC, LVS, GDS and the four-state
-  reset check have not been run.
+- Setup at the slow corner on ASAP7 (-254 ps on the sequencer's bank
+  select, about 1,500 multiplexer loads on one register) and on SG13G2
+  (-792 ps in the detector), a few hold misses on scan inputs, slew on about 1,100 ASAP7
+  pins, port-register skew, and 17 AXI ports without a port buffer.
+- One register of the ASAP7 netlist, `u_detector.node_hyp[10]`, differs from
+  the RTL in the sign-off command's proof, and is not yet traced.
+- SG13G2: 16 antenna violations left after detailed routing, capacitance
+  over 300 fF on 7 pins, 113 ports without a port buffer, and the core at
+  69.3% against the 68% that the floorplan check allows.
+- Cells are above the plan (58,014 at synthesis on both kits, against 46,000
+  and 30,000), with the smallest lane count; flip-flops are 11,413.
+- The ASAP7 grid carries narrow M7 straps to join M6 to M8.
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
@@ -49,44 +46,52 @@ Open:
 | target | wus_asap7 | wus_sg13g2 | source |
 |---|---|---|---|
 | clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| placed WNS, slow corner, 5% derate, uncertainty (target within 5% of the period) | -20.0 ps (target -51) | -18 ps (target -271) | runs trial-asap7-2, trial-sg13g2-1 |
-| placed TNS | -154.5 ps | -32 ps | same runs |
-| cells at synthesis (plan) | 58,014 (46,000) | 57,514 (30,000) | same runs |
-| cell area at synthesis, with scan flip-flops | 7,789 um2, 8,621 um2 | 969,759 um2, 1,135,421 um2 | same runs |
-| die, core (um) | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | same runs |
-| utilization after placement (plan 58% at the floorplan) | 60% | 60% | same runs |
-| SLVT share (at most 25%) | 0% | one Vt | trial-asap7-2 |
+| setup WNS, func, slow / typical / fast | -254.4 / -27.0 / +68.4 ps | -0.792 ns slow, met at typical and fast | signoff run, 7948955 |
+| setup WNS, shift, slow | +3.73 ns | met | same |
+| hold WNS, func and shift, slow / typical / fast | -13.6 / -7.7 / -8.7 ps | -66.1 / -67.8 / -62.6 ps (one scan input) | same |
+| router violations, DRC, LVS | 0, 0 (19,696 stock-class markers), pass | DRC deck not finished at landing, LVS pass | same |
+| antenna | no rules | 16 nets over (worst ratio 307.6, limit 200) | same |
+| static IR drop (at most 3% / 2%) | 0.60% | 0.06% | same |
+| power at the workload, typical | 17.5 mW (leakage 0.059 mW) | 88.2 mW (leakage 0.019 mW) | same |
+| die, core (um) | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | floorplan |
+| utilization of the core, final | 66.9% | 69.3% | signoff run |
+| cells at synthesis (plan) | 58,014 (46,000) | 57,514 (30,000) | synthesis |
+| placed cells, final | 68,502 | see runs/full_pass.rst | signoff run |
+| SLVT share (at most 25%) | 0% (RVT 53.7%) | one Vt | check_vt_mix |
+| clock skew, whole die | 155 ps | 0.90 ns (clk_core, slow) | signoff run |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps) | -22.4 ps slow, -17.2 ps fast | +46 ps slow, +57 ps fast | check_clocks on the final layout |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | bench run workload |
-| lanes | 2 | 2 | bench run workload |
-| bench runs passing | 12 of 12 | 12 of 12 | signoff --only bench |
-| line and branch coverage (at least 90%) | pass | | signoff --only coverage |
-| mutants caught (26 of 30, 14 of 20 in control) | 29 of 30, 17 of 20 | | signoff --only mutants |
-| scan chains flushed, 16 chains of 710 to 752 flip-flops | 16 of 16 | 16 of 16 | make check-scan (runs/scan_stitch.rst, CI) |
-| clk_core to clk_axi insertion difference at the crossing registers, slow corner (own limit 25 ps / 100 ps) | -2.2 ps | -28 ps | trial tree, runs/cts_groute.rst |
-| hold, IR drop, DRC, LVS, power | not signed off: hold from the trial tree only | same | |
+| bench runs passing | 12 of 12 | 12 of 12 | signoff run |
+| line and branch coverage (at least 90%) | pass | pass | signoff run |
+| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan |
+| control outputs known after reset (four-state) | pass | pass | check_reset |
+| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | RTL, one module per file; rtl/asap7/ and rtl/sg13g2/ hold each kit's clock gate and synchronizer wrappers |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench, and the four-state reset bench |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
-| tests/cases/ | test cases written by the generator |
+| tests/cases/ | test cases written by the model's generator, and the TopMetal2 check's test layouts with their generator |
 | constraints/ | SDC by kit and mode |
 | flow/ | Yosys and OpenROAD stage scripts, kit settings |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, CI and `make signoff` |
 | designs/, signoff/ | sign-off configuration, limits and open items |
 | doc/ | specification, interface, integration notes, verification, design review |
 | runs/ | table of runs and run records |
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog,
-Python 3, the OpenROAD flow scripts' platform files for asap7 and ihp-sg13g2
-(`$FLOW_HOME/platforms`), and the installed sign-off command `signoff`, which
-is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+The flow needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog
+13 (the reset check fails on Icarus 12, which leaves the kit models' timing
+checks undriven), Python 3, KLayout's Python module (`$PYTHON_EXE`, for the
+GDS, the picture and the TopMetal2 check), the OpenROAD flow scripts'
+platform files for asap7 and ihp-sg13g2 (`$FLOW_HOME/platforms`), and the
+installed sign-off command `signoff`, which is the project's sign-off: only
+its SIGNOFF PASS counts as signed off.
 
 ## Use
 
