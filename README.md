@@ -20,9 +20,11 @@ hardened as two flat macros:
 
 Not signed off. The RTL is frozen at commit b5b8599 (LANES = 2), with the
 outline fixed (doc/specification.rst, RTL freeze). Both levels go through the
-whole flow to GDS and hand-off views, and `make signoff` has run to its end
-on both from a fresh checkout of commit 7948955, whose build folder held the
-stages built from the same files. Every miss stands in `signoff/pending` with
+whole flow to GDS and hand-off views. `make signoff` ran in a fresh checkout
+of commit 7948955, whose build folder held the stages built from the same
+files. It ran to its end on wus_asap7 (SIGNOFF OPEN). On wus_sg13g2 every
+check but DRC finished; the DRC deck was still running at landing, so SG13G2
+DRC is not judged yet. Every miss stands in `signoff/pending` with
 its figure. The runs are recorded in runs/full_pass.rst, and the figures
 below come from those runs.
 
