@@ -241,10 +241,13 @@ module wus_combiner #(
     if (valid_k3) begin
       slot_k4        <= slot_k1;
       pair_second_k4 <= pair_second_k1;
-      energy_hyp     <= 5'(slot_k1 * LANES + LANE);
       energy_value   <= scaled_energy_k3[47] ? 32'hFFFF_FFFF : scaled_energy_k3[46:15];
     end
   end
+
+  // Number the hypothesis from the slot. The lane's own bits are constant,
+  // so they are not held in flip-flops.
+  assign energy_hyp = 5'(slot_k4 * LANES + LANE);
 
   // Store the energy of a completed pair
   for (genvar entry = 0; entry < SLOTS; entry++) begin : g_energy

@@ -114,7 +114,10 @@ module wus_sequencer #(
   logic [8:0]        next_m;
   logic              next_near_end;
   logic [9:0]        derotation_advance;
-  logic [23:0][31:0] bank_words;
+  logic              next_bank;
+  logic [1:0][23:0]  next_select;
+  logic [1:0][23:0]  address_select;
+  logic [31:0]       selected_word;
 
   // Copy the configuration at START
   always_ff @(posedge clk_core) begin
@@ -221,6 +224,20 @@ module wus_sequencer #(
     end
   end
 
+  // Decode the bank and RE a cycle ahead into one select per word. A bank
+  // select and RE index that fanned out to every word of both banks set the
+  // worst ASAP7 path after routing, so each flip-flop here selects 32 bits.
+  assign next_bank = start ? pending_bank : address_bank;
+
+  always_comb begin
+    next_select = '0;
+    next_select[next_bank][next_k] = 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    address_select <= next_select;
+  end
+
   // Report the end of the symbol in progress to the intake's throttle
   assign next_near_end = (next_slot == 4'(SLOTS - 1))
                       || ((next_slot == 4'(SLOTS - 2)) && (next_k >= last_k - 5'd3));
@@ -238,7 +255,14 @@ module wus_sequencer #(
   end
 
   // Issue the RE and its per-RE terms
-  assign bank_words = address_bank ? bank_data[1] : bank_data[0];
+  always_comb begin
+    selected_word = '0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 24; k++) begin
+        selected_word = selected_word | (address_select[bank][k] ? bank_data[bank][k] : 32'd0);
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -253,7 +277,7 @@ module wus_sequencer #(
       issue_slot    <= address_slot;
       issue_first   <= address_k == 5'd0;
       issue_last    <= address_k >= last_k;
-      issue_data    <= bank_words[address_k];
+      issue_data    <= selected_word;
       issue_zc_term <= TERM_TABLE[address_m * 9 +: 9];
       issue_x1      <= X1_TABLE[address_m * 2 +: 2];
     end
