@@ -71,3 +71,9 @@ set place_density 0.65
 set rc_settings $platform/setRC.tcl
 set buffer_cell BUFx2_ASAP7_75t_R
 set resizer_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* DFFASRHQN*}
+
+# timing closure
+# Repair on routed wires may take SLVT cells, within the cap of 25% of the
+# cells that check_vt_mix holds. Earlier stages keep to RVT and LVT.
+set closure_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFASRHQN*}
+set hold_margin 6

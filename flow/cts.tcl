@@ -32,7 +32,6 @@ switch $kit {
                       -root_buf BUFx12_ASAP7_75t_L}
     set clock_wire_limit 40
     set delay_cell BUFx4_ASAP7_75t_L
-    set hold_margin 6
     set balance_limit 25
     set gate_size_pattern {^ICGx(\d+)_ASAP7_75t_(\w+)$}
     set gate_sizes {1 2 3 4 5}
@@ -47,7 +46,6 @@ switch $kit {
                       -distance_between_buffers 150}
     set clock_wire_limit 300
     set delay_cell sg13g2_buf_4
-    set hold_margin 0.03
     set balance_limit 0.1
     set gate_size_pattern {^sg13g2_slgcp_(\d+)()$}
     set gate_sizes {1}
@@ -113,6 +111,13 @@ while 1 {
     break
   }
 
+  # Stop once the difference changes sign within the limit, because one
+  # buffer can step further than half the limit. SG13G2's step of 128 ps
+  # against a 50 ps target alternated between the trees up to 40 buffers.
+  if {$added > 0 && $difference * $last_signed < 0 && abs($difference) <= $balance_limit} {
+    break
+  }
+
   # Add one buffer first, then as many as the measured step calls for
   set count 1
   if {$step > 0} {
@@ -128,6 +133,7 @@ while 1 {
     incr added
   }
   set last_difference [expr {abs($difference)}]
+  set last_signed $difference
   estimate_parasitics -placement
 }
 puts "Added $added balance buffers"

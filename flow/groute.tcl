@@ -33,62 +33,78 @@ switch $kit {
 # Route globally, keeping the result even where it overflows, so that the
 # overflow can be judged. Twenty rounds of rerouting bound the run time,
 # because each round on ASAP7 takes about 30 s.
-file delete $out/groute_congestion.rpt
+file delete $out/groute_congestion.rpt $out/groute_congestion_repaired.rpt
 set start [clock seconds]
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out/groute_congestion.rpt
 puts "Global routing took [expr {[clock seconds] - $start}] s"
 
 # Count the congested cells that the router reports
-set congested 0
-if {[file exists $out/groute_congestion.rpt]} {
-  set handle [open $out/groute_congestion.rpt]
-  set congested [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+proc count_congested {file} {
+  set congested 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    set congested [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "Congested cells reported in $file: $congested"
+  return $congested
 }
-puts "Congested cells reported: $congested"
+set congested [count_congested $out/groute_congestion.rpt]
+
+# Slack summary on global-route parasitics
+proc route_summary {title} {
+  estimate_parasitics -global_routing
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list $title]
+  lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
+  lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow min] 3]"
+  lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
+  return [join $lines "\n"]
+}
+set before [route_summary "Timing after global routing, before repair"]
+puts $before
+
+# Repair slew, capacitance, setup and hold on the routed wires, and route
+# the changed nets again. The placement estimate misses the detours and
+# long wires that routing finds, such as a 121 fF SG13G2 detector net that
+# the first full pass left to a nand3b_1, and the port to flip-flop hold
+# paths that the final clock arrivals moved.
+# A second round repairs what legalization and the new routes moved. Slew
+# and capacitance keep a margin for the detailed routes' detours.
+set_dont_use $closure_dont_use
+set start [clock seconds]
+foreach round {routed rerouted} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  legalize $block {{100 20} {400 100}}
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/groute_congestion_repaired.rpt
+  puts [route_summary "Timing after the $round round"]
+}
+global_connect
+check_supplies $block
+puts "Repair on routed wires took [expr {[clock seconds] - $start}] s"
+set congested_repaired [count_congested $out/groute_congestion_repaired.rpt]
 
 # Repair antennas with diodes on SG13G2. ASAP7 has no antenna rules. The
 # fences are lifted meanwhile, because the repair's own legalization of the
 # diodes fails inside them (DPL-0036), and put back after.
 if {$kit eq "sg13g2"} {
-  set fences {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    set box [lindex [$region getBoundaries] 0]
-    lappend fences [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
+  set fences [lift_fences $block]
   repair_antennas sg13g2_antennanp -iterations 3
-  foreach fence $fences {
-    lassign $fence name x_min y_min x_max y_max members
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_min $y_min $x_max $y_max
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-      set box [$inst getBBox]
-      if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
-        $group addInst $inst
-      }
-    }
-  }
+  restore_fences $block $fences
   check_antennas -report_file $out/groute_antennas.rpt
   global_connect
   check_supplies $block
 }
 
 # Report timing from global-route parasitics
-estimate_parasitics -global_routing
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set lines [list "Timing after global routing"]
-lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
-lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow min] 3]"
-lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
-lappend lines "  congested cells $congested"
-set summary [join $lines "\n"]
+set after [route_summary "Timing after repair"]
+set summary "$before\n  congested cells $congested\n\n$after\n  congested cells $congested_repaired"
 puts $summary
 set report [open $out/groute_timing.rpt w]
 puts $report "$summary\n"

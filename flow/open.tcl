@@ -73,14 +73,8 @@ proc join_columns {block} {
   puts "Joined $joined cells to their fences"
 }
 
-# Legalize with the fences lifted, and put them back after. The legalizer
-# fills a fence from its edges inward where it cannot keep the cells in
-# place: lane 1 of ASAP7 came out with an empty middle and edges at 90-100%
-# density, where global routing overflowed, and SG13G2 failed to legalize
-# (DPL-0017). Global placement has already kept each unit inside its fence,
-# and the legalizer moves cells by about a micron.
-proc legalize {block {windows {{100 20}}}} {
-  join_columns $block
+# Remove every fence and return what puts it back
+proc lift_fences {block} {
   set fences {}
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -89,19 +83,12 @@ proc legalize {block {windows {{100 20}}}} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
+  return $fences
+}
 
-  # Try each window in turn, from the narrowest
-  set failure ""
-  foreach window $windows {
-    if {![catch {detailed_placement -max_displacement $window} failure]} {
-      set failure ""
-      break
-    }
-    puts "Legalizing within $window um failed: $failure"
-  }
-
-  # Put the fences back, leaving out the few cells that now straddle a fence
-  # edge, which check_placement would count as region violations
+# Put the fences back, leaving out the few cells that now straddle a fence
+# edge, which check_placement would count as region violations
+proc restore_fences {block fences} {
   set left_out 0
   foreach fence $fences {
     lassign $fence name x_min y_min x_max y_max members
@@ -119,6 +106,29 @@ proc legalize {block {windows {{100 20}}}} {
     }
   }
   puts "Left $left_out cells that straddle a fence edge out of their fence"
+}
+
+# Legalize with the fences lifted, and put them back after. The legalizer
+# fills a fence from its edges inward where it cannot keep the cells in
+# place: lane 1 of ASAP7 came out with an empty middle and edges at 90-100%
+# density, where global routing overflowed, and SG13G2 failed to legalize
+# (DPL-0017). Global placement has already kept each unit inside its fence,
+# and the legalizer moves cells by about a micron.
+proc legalize {block {windows {{100 20}}}} {
+  join_columns $block
+  set fences [lift_fences $block]
+
+  # Try each window in turn, from the narrowest
+  set failure ""
+  foreach window $windows {
+    if {![catch {detailed_placement -max_displacement $window} failure]} {
+      set failure ""
+      break
+    }
+    puts "Legalizing within $window um failed: $failure"
+  }
+
+  restore_fences $block $fences
   if {$failure ne ""} {
     error $failure
   }

@@ -18,13 +18,39 @@ detailed_route -output_drc $out/route_drc.rpt \
 puts "Detailed routing took [expr {[clock seconds] - $start}] s"
 
 # Count the router's remaining violations
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set handle [open $out/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+proc count_violations {file} {
+  set violations 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "Router violations left: $violations"
+  return $violations
 }
-puts "Router violations left: $violations"
+set violations [count_violations $out/route_drc.rpt]
+
+# Repair the antennas that routing left on SG13G2 and route the repaired
+# nets again. The first full pass ended with 16 nets over the ratio after
+# repair at global routing alone. The fences are lifted while the diodes are
+# placed, as at global routing.
+if {$kit eq "sg13g2"} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set fences [lift_fences $block]
+    set repaired [repair_antennas sg13g2_antennanp -iterations 3]
+    restore_fences $block $fences
+    if {!$repaired} {
+      break
+    }
+    global_connect
+    check_supplies $block
+    set start [clock seconds]
+    detailed_route -output_drc $out/route_drc.rpt \
+      -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
+    puts "Antenna round $round: routing again took [expr {[clock seconds] - $start}] s"
+  }
+  set violations [count_violations $out/route_drc.rpt]
+}
 
 # Check antennas on the routed wires
 check_antennas -report_file $out/route_antennas.rpt

@@ -56,3 +56,7 @@ set place_density 0.65
 set rc_settings $platform/setRC.tcl
 set buffer_cell sg13g2_buf_2
 set resizer_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# timing closure
+set closure_dont_use $resizer_dont_use
+set hold_margin 0.03

@@ -189,6 +189,11 @@ set_dont_use $resizer_dont_use
 # case analysis here, because the repair leaves a constant net unbuffered
 # and scan enable reaches every flip-flop.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Put a buffer on every data port, so that the block's edge shows a known
+# cell and not a flip-flop or a logic gate
+buffer_ports -buffer_cell $buffer_cell
+
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
