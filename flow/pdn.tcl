@@ -44,8 +44,10 @@ if {$kit eq "asap7"} {
 
   # Straps on Metal5 along the long axis and on TopMetal1 across it. Each
   # Metal5 strap lies midway between two rails, because one over a rail
-  # blocks the via stacks that join the rails below it to TopMetal1.
-  add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 2.38 -pitch 37.8 -offset 8.75
+  # blocks the via stacks that join the rails below it to TopMetal1. An
+  # offset of 8.75 um put each strap 0.18 um from the Metal5 pad of such a
+  # stack, under the deck's Metal5 space of 0.21 um (M5.b, 2,166 markers).
+  add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 2.38 -pitch 37.8 -offset 9.45
   add_pdn_stripe -grid core -layer TopMetal1 -width 3.6 -spacing 3.6 -pitch 50.4 -offset 13.6
 
   # Connect the layers
