@@ -49,7 +49,7 @@ set async_flops {DFFASRHQNx1_ASAP7_75t_*}
 # floorplan
 set site asap7sc7p5t
 set utilization 0.58
-set aspect_ratio 6.0
+set core_size {305.64 49.14}
 set core_margin 1.08
 set pin_sides {bottom {re_*} top {axi_* dec_* irq} left {clk_* rst_* scan_*}}
 set pin_layer_horizontal M4

@@ -12,24 +12,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core for the planned utilization and the die for its outline
-# ratio: (ratio * height - 2 * margin) * (height - 2 * margin) = core area.
-set core_area [expr {$cell_area / $utilization}]
-set a $aspect_ratio
+# Take the core fixed at RTL freeze. The specification derives it from the
+# first synthesis at the planned utilization and the outline ratio, and a
+# later RTL change must not move the macro's outline.
+lassign $core_size core_width core_height
 set m $core_margin
-set die_height [expr {((2 * $a + 2) * $m + sqrt(pow((2 * $a + 2) * $m, 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set rows [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
+set rows [expr {int(round($core_height / $row_height))}]
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
     set site_width [expr {double([$found getWidth]) / $dbu}]
   }
 }
-set core_width [expr {ceil(($a * ($core_height + 2 * $m) - 2 * $m) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
-puts [format "Cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Cell area %.1f um2, core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" $cell_area \
+  $core_width $core_height [expr {100 * $cell_area / $core_width / $core_height}] $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

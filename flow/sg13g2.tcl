@@ -34,7 +34,7 @@ set async_flops {sg13g2_dfrbp_*}
 # floorplan
 set site CoreSite
 set utilization 0.58
-set aspect_ratio 4.0
+set core_size {2842.08 695.52}
 set core_margin 10.0
 set pin_sides {bottom {re_*} top {axi_* dec_* irq} left {clk_* rst_* scan_*}}
 set pin_layer_horizontal Metal3
