@@ -37,6 +37,11 @@ west end.
      - routing over the macro is blocked by the grid on M8 and M9
      - TopMetal2, entirely free over the macro
 
+Every data pin meets one buffer placed at the pin (``BUFx2_ASAP7_75t_R`` or
+``sg13g2_buf_2``), so each input presents that buffer's input capacitance
+and each output drives with that buffer's strength. The clock pins go
+straight into the clock trees.
+
 Connect the chip's grid to the supply pins over their full length. The static
 IR drop budget inside the macro is 3% of the supply on ASAP7 and 2% on SG13G2;
 the chip's own drop adds to it.

@@ -471,3 +471,25 @@ RTL freeze
 The RTL was frozen at commit b5b8599, with LANES = 2 on both kits. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and the change names it.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 9b2d081
+     - The sequencer decodes the bank and RE index a cycle ahead into 48
+       registered word selects, and ORs the selected words.
+     - Sign-off timing of the first full pass: -254.4 ps at SS from
+       ``u_sequencer.address_bank``, which selected all 1,536 bits of both
+       banks, and -74 ps from ``address_k`` after a trial that chose the
+       bank last.
+   * - 9b2d081
+     - Each lane's ``energy_hyp`` is formed from ``slot_k4`` without
+       flip-flops.
+     - The sign-off command's RTL proof: ``u_detector.node_hyp[10]``
+       differed through ``energy_hyp[5]``, a flip-flop that held a constant
+       lane bit and that synthesis removed.

@@ -180,20 +180,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 
-# Slack summary: setup at the slow corner, hold at the fast one
-proc corner_summary {title} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  set lines [list $title]
-  lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
-  lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
-  lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3]"
-  return [join $lines "\n"]
-}
-
 # Report timing before repair
 estimate_parasitics -placement
-set before [corner_summary "Timing after the tree, before repair"]
+set before [slack_summary "Timing after the tree, before repair"]
 puts $before
 
 # Repair setup, then hold with a margin, and legalize. A second round
@@ -215,7 +204,7 @@ check_supplies $block
 
 # Report timing at both corners
 estimate_parasitics -placement
-set after [corner_summary "Timing after repair"]
+set after [slack_summary "Timing after repair"]
 puts $after
 set report [open $out/cts_timing.rpt w]
 puts $report "$before\n\n$after\n"

@@ -40,28 +40,13 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 puts "Global routing took [expr {[clock seconds] - $start}] s"
 
 # Count the congested cells that the router reports
-proc count_congested {file} {
-  set congested 0
-  if {[file exists $file]} {
-    set handle [open $file]
-    set congested [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
-  puts "Congested cells reported in $file: $congested"
-  return $congested
-}
-set congested [count_congested $out/groute_congestion.rpt]
+set congested [count_markers $out/groute_congestion.rpt]
+puts "Congested cells: $congested"
 
 # Slack summary on global-route parasitics
 proc route_summary {title} {
   estimate_parasitics -global_routing
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  set lines [list $title]
-  lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
-  lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow min] 3]"
-  lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
-  return [join $lines "\n"]
+  return [slack_summary $title]
 }
 set before [route_summary "Timing after global routing, before repair"]
 puts $before
@@ -71,6 +56,7 @@ puts $before
 # long wires that routing finds, such as a 121 fF SG13G2 detector net that
 # the first full pass left to a nand3b_1, and the port to flip-flop hold
 # paths that the final clock arrivals moved.
+#
 # A second round repairs what legalization and the new routes moved. Slew
 # and capacitance keep a margin for the detailed routes' detours.
 set_dont_use $closure_dont_use
@@ -88,7 +74,8 @@ foreach round {routed rerouted} {
 global_connect
 check_supplies $block
 puts "Repair on routed wires took [expr {[clock seconds] - $start}] s"
-set congested_repaired [count_congested $out/groute_congestion_repaired.rpt]
+set congested_repaired [count_markers $out/groute_congestion_repaired.rpt]
+puts "Congested cells after repair: $congested_repaired"
 
 # Repair antennas with diodes on SG13G2. ASAP7 has no antenna rules. The
 # fences are lifted meanwhile, because the repair's own legalization of the

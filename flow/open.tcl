@@ -133,3 +133,25 @@ proc legalize {block {windows {{100 20}}}} {
     error $failure
   }
 }
+
+# Count the markers of a router's report, which lacks the file when clean
+proc count_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  return $markers
+}
+
+# Slack summary of the slow and fast scenes, on the last estimated parasitics
+proc slack_summary {title} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list $title]
+  lappend lines "  setup slow WNS [sta::format_time [sta::worst_slack_scene $slow max] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]"
+  lappend lines "  hold slow WNS [sta::format_time [sta::worst_slack_scene $slow min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $slow min] 3]"
+  lappend lines "  hold fast WNS [sta::format_time [sta::worst_slack_scene $fast min] 3] TNS [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]"
+  return [join $lines "\n"]
+}

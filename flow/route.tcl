@@ -18,17 +18,8 @@ detailed_route -output_drc $out/route_drc.rpt \
 puts "Detailed routing took [expr {[clock seconds] - $start}] s"
 
 # Count the router's remaining violations
-proc count_violations {file} {
-  set violations 0
-  if {[file exists $file]} {
-    set handle [open $file]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
-  puts "Router violations left: $violations"
-  return $violations
-}
-set violations [count_violations $out/route_drc.rpt]
+set violations [count_markers $out/route_drc.rpt]
+puts "Router violations left: $violations"
 
 # Repair the antennas that routing left on SG13G2 and route the repaired
 # nets again. The first full pass ended with 16 nets over the ratio after
@@ -49,7 +40,8 @@ if {$kit eq "sg13g2"} {
       -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
     puts "Antenna round $round: routing again took [expr {[clock seconds] - $start}] s"
   }
-  set violations [count_violations $out/route_drc.rpt]
+  set violations [count_markers $out/route_drc.rpt]
+  puts "Router violations left: $violations"
 }
 
 # Check antennas on the routed wires

@@ -126,9 +126,33 @@ overflow and DRC are not measured before the clock tree and routing.
      - -67.18 ns
      - -66.1 ps slow, -62.6 ps fast
      - 0
-     - 0 router, deck not finished
+     - 0 router, 2,091 deck (M5.b)
      - 69.3% of the core
      - full_pass.rst
+   * - full-asap7-2
+     - wus_asap7
+     - sign-off, make signoff at f39eab8
+     - -31.2 ps (sign-off, SS)
+     - -0.148 ns
+     - -1.7 ps SS, -2.3 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 10,061 um2 (68.0%)
+     - second_pass.rst
+   * - full-sg13g2-2
+     - wus_sg13g2
+     - sign-off, make signoff at f39eab8
+     - -0.714 ns (sign-off, slow)
+     - -19.81 ns
+     - +111 ps slow, -16.0 ps fast
+     - 0
+     - 0 router, 0 deck
+     - 1,338,399 um2 (68.8%)
+     - second_pass.rst
+
+``signoff.csv`` holds the figures that the sign-off command's record check
+compares each run with. It is written by ``signoff run --record``, here on
+the databases of the runs full-asap7-2 and full-sg13g2-2.
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

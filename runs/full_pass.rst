@@ -245,7 +245,7 @@ on the pending list::
      - 16 nets, worst ratio 307.6 against 200 on Metal4
    * - DRC
      - 0 (19,696 markers of the classes that a stock block also has)
-     - not judged: the deck was still running when this record was written
+     - 2,091 M5.b markers (Metal5 space 0.21 um); the deck finished after this record was first written, in a separate run of the DRC check alone on the same GDS (73 minutes)
    * - LVS
      - pass
      - pass

@@ -18,28 +18,36 @@ hardened as two flat macros:
 
 ## Status
 
-Not signed off. The RTL is frozen at commit b5b8599 (LANES = 2), with the
-outline fixed (doc/specification.rst, RTL freeze). Both levels go through the
-whole flow to GDS and hand-off views. `make signoff` ran in a fresh checkout
-of commit 7948955, whose build folder held the stages built from the same
-files. It ran to its end on wus_asap7 (SIGNOFF OPEN). On wus_sg13g2 every
-check but DRC finished; the DRC deck was still running at landing, so SG13G2
-DRC is not judged yet. Every miss stands in `signoff/pending` with
-its figure. The runs are recorded in runs/full_pass.rst, and the figures
-below come from those runs.
+Not signed off. The RTL was frozen at commit b5b8599 (LANES = 2) and changed
+once after freeze, at 9b2d081, for two reasons from the sign-off reports
+(doc/specification.rst, RTL freeze). Both levels go through the whole flow
+to GDS and hand-off views. `make signoff` ran to its end in a fresh checkout
+of commit f39eab8 (runs/second_pass.rst). The sign-off command gave SIGNOFF
+FAIL on both levels, because `signoff/pending` still listed two misses that
+this run had fixed (the RTL proof and the SG13G2 antennas); those rows are
+gone now. Every other miss stands in `signoff/pending` with its figure, and
+the figures below come from that run.
+
+Commit 8373e69, after that run, restores the core outline fixed at RTL
+freeze. The run at f39eab8 had sized the core from its own synthesis, so
+its outline is one row smaller on both kits. That commit has not been
+through `make signoff` yet.
 
 Open:
-- Setup at the slow corner on ASAP7 (-254 ps on the sequencer's bank
-  select, about 1,500 multiplexer loads on one register) and on SG13G2
-  (-792 ps in the detector), a few hold misses on scan inputs, slew on about 1,100 ASAP7
-  pins, port-register skew, and 17 AXI ports without a port buffer.
-- One register of the ASAP7 netlist, `u_detector.node_hyp[10]`, differs from
-  the RTL in the sign-off command's proof, and is not yet traced.
-- SG13G2: 16 antenna violations left after detailed routing, capacitance
-  over 300 fF on 7 pins, 113 ports without a port buffer, and the core at
-  69.3% against the 68% that the floorplan check allows.
-- Cells are above the plan (58,014 at synthesis on both kits, against 46,000
-  and 30,000), with the smallest lane count; flip-flops are 11,413.
+- Setup at the slow corner: -31.2 ps on 9 ASAP7 endpoints and -0.714 ns on
+  113 SG13G2 endpoints. The flow repairs on nominal wire capacitance, and
+  the sign-off slow corner takes it times 1.12. No repair runs after
+  detailed routing yet.
+- Hold: -1.7 ps (ASAP7, SS) and -16.0 ps (SG13G2, fast) on scan paths.
+- Port register skew: 52.0 ps against 50.9 ps on ASAP7, 683 ps against
+  300 ps on SG13G2, whose clk_core tree has 1.0 ns of skew.
+- Slew on 41 ASAP7 pins and capacitance on 7 SG13G2 pins.
+- Crossing balance of the project's clock check: ASAP7 in shift mode
+  (-47.9 ps against 25 ps) and SG13G2 at slow (-139 ps against 100 ps).
+- SG13G2 utilization 68.8% against the 68% that the floorplan check allows,
+  on the shrunk core of f39eab8.
+- Cells are above the plan (57,128 and 57,061 at synthesis, against 46,000
+  and 30,000), with the smallest lane count; flip-flops are 11,461.
 - The ASAP7 grid carries narrow M7 straps to join M6 to M8.
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
@@ -48,27 +56,30 @@ Open:
 | target | wus_asap7 | wus_sg13g2 | source |
 |---|---|---|---|
 | clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | -254.4 / -27.0 / +68.4 ps | -0.792 ns slow, met at typical and fast | signoff run, 7948955 |
-| setup WNS, shift, slow | +3.73 ns | met | same |
-| hold WNS, func and shift, slow / typical / fast | -13.6 / -7.7 / -8.7 ps | -66.1 / -67.8 / -62.6 ps (one scan input) | same |
-| router violations, DRC, LVS | 0, 0 (19,696 stock-class markers), pass | DRC deck not finished at landing, LVS pass | same |
-| antenna | no rules | 16 nets over (worst ratio 307.6, limit 200) | same |
-| static IR drop (at most 3% / 2%) | 0.60% | 0.06% | same |
-| power at the workload, typical | 17.5 mW (leakage 0.059 mW) | 88.2 mW (leakage 0.019 mW) | same |
-| die, core (um) | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | floorplan |
-| utilization of the core, final | 66.9% | 69.3% | signoff run |
-| cells at synthesis (plan) | 58,014 (46,000) | 57,514 (30,000) | synthesis |
-| placed cells, final | 68,502 | see runs/full_pass.rst | signoff run |
-| SLVT share (at most 25%) | 0% (RVT 53.7%) | one Vt | check_vt_mix |
-| clock skew, whole die | 155 ps | 0.90 ns (clk_core, slow) | signoff run |
-| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps) | -22.4 ps slow, -17.2 ps fast | +46 ps slow, +57 ps fast | check_clocks on the final layout |
+| setup WNS, func, slow / typical / fast | -31.2 / +119.3 / +171.6 ps | -0.714 / +1.058 / +1.540 ns | signoff run, f39eab8 |
+| setup TNS, func, slow | -0.148 ns (9 endpoints) | -19.81 ns (113 endpoints) | same |
+| setup WNS, shift, slow | +3.69 ns | +11.89 ns | same |
+| hold WNS, func and shift, slow / typical / fast | -1.7 / +2.1 / -2.3 ps | +111 / +32 / -16.0 ps | same |
+| router violations, DRC, LVS | 0, 0 (21,863 stock-class markers), pass | 0, 0, pass | same |
+| antenna | no rules | 0 nets over | same |
+| static IR drop (at most 3% / 2%) | 0.46% | 0.07% | same |
+| power at the workload, typical | 16.95 mW (leakage 0.060 mW) | 86.6 mW (leakage 0.019 mW) | same |
+| die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification; floorplan from 8373e69 |
+| die (um) of the run at f39eab8 | 306.18 x 51.03 | 2847.20 x 711.74 | signoff run, f39eab8 |
+| utilization of the core, final | 68.0% | 68.8% | same |
+| cells at synthesis (plan) | 57,128 (46,000) | 57,061 (30,000) | synthesis, f39eab8 |
+| placed cells, final | 69,243 | 72,295 | signoff run, f39eab8 |
+| SLVT share (at most 25%) | 0.06% (RVT 55.2%) | one Vt | check_vt_mix, f39eab8 |
+| clock skew, whole die, slow | 144.5 ps | 1.00 ns | signoff run, f39eab8 |
+| port register skew, slow (limit) | 52.0 ps (50.9 ps) | 683 ps (300 ps) | same |
+| clk_core to clk_axi difference at the crossing registers, func (25 ps / 100 ps) | -20.2 ps slow, -17.6 ps fast | -139 ps slow, -33 ps fast | check_clocks, f39eab8 |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | bench run workload |
-| bench runs passing | 12 of 12 | 12 of 12 | signoff run |
-| line and branch coverage (at least 90%) | pass | pass | signoff run |
-| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan |
-| control outputs known after reset (four-state) | pass | pass | check_reset |
-| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2 |
+| bench runs passing | 12 of 12 | 12 of 12 | signoff run, f39eab8 |
+| line and branch coverage (at least 90%) | 100%, 99.5% | 100%, 99.5% | same |
+| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, f39eab8 |
+| control outputs known after reset (four-state) | pass | pass | check_reset, f39eab8 |
+| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, f39eab8 |
 
 ## Layout of the repository
 
