@@ -110,9 +110,9 @@ balance, and it is listed now.
      - -19.81 ns (113)
    * - setup WNS func, typical / fast
      - -27.0 / +68.4 ps
-     - +119.3 / +171.6 ps
+     - +195.3 / +306.9 ps
      - met
-     - +1.058 / +1.540 ns
+     - +1.541 / +2.082 ns
    * - hold WNS, slow / typical / fast
      - -13.6 / -7.7 / -8.7 ps
      - -1.7 / +2.1 / -2.3 ps
@@ -213,6 +213,14 @@ Found in this pass and not yet fixed:
   by 47.9 ps at slow.
 - Port register skew on SG13G2 is about twice the limit, since the tree's
   own skew is 1.0 ns.
+- The figures in ``runs/signoff.csv`` come from a second run of the
+  sign-off command on each level's databases, with ``--record``, after
+  ``make signoff``. On SG13G2 that second run's RTL proof took another path
+  than the first (its folder holds ``read_slang-optimised``), ran 2,921 s
+  instead of 1,341 s, and reported 77 of 11,514 registers unmatched, such
+  as ``u_lane_0.u_lane.slot[5]`` and ``u_refgen.gold_start_l1``. The run
+  of ``make signoff`` on the same files passed the proof. The cause is not
+  known yet, and no row covers it.
 - The tree stage is not bit-exact. Run again at four threads on the same
   input (ASAP7, f39eab8), it gave two cells of lane 0's rotator the other
   mirrored orientation, so every later stage reruns. Global routing run

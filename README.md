@@ -28,17 +28,19 @@ this run had fixed (the RTL proof and the SG13G2 antennas); those rows are
 gone now. Every other miss stands in `signoff/pending` with its figure, and
 the figures below come from that run.
 
-Commit 8373e69, after that run, restores the core outline fixed at RTL
-freeze. The run at f39eab8 had sized the core from its own synthesis, so
-its outline is one row smaller on both kits. That commit has not been
-through `make signoff` yet.
+The commits after that run have not been through `make signoff` yet. The
+first of them, 8373e69, restores the core outline fixed at RTL freeze: the
+run at f39eab8 had sized the core from its own synthesis, so its outline is
+one row smaller on both kits. The others move two report procedures of the
+flow and update the records.
 
 Open:
 - Setup at the slow corner: -31.2 ps on 9 ASAP7 endpoints and -0.714 ns on
   113 SG13G2 endpoints. The flow repairs on nominal wire capacitance, and
   the sign-off slow corner takes it times 1.12. No repair runs after
   detailed routing yet.
-- Hold: -1.7 ps (ASAP7, SS) and -16.0 ps (SG13G2, fast) on scan paths.
+- Hold: -1.7 ps at SS and -2.3 ps at FF on ASAP7, -16.0 ps at fast on
+  SG13G2, all on scan paths.
 - Port register skew: 52.0 ps against 50.9 ps on ASAP7, 683 ps against
   300 ps on SG13G2, whose clk_core tree has 1.0 ns of skew.
 - Slew on 41 ASAP7 pins and capacitance on 7 SG13G2 pins.
@@ -49,6 +51,9 @@ Open:
 - Cells are above the plan (57,128 and 57,061 at synthesis, against 46,000
   and 30,000), with the smallest lane count; flip-flops are 11,461.
 - The ASAP7 grid carries narrow M7 straps to join M6 to M8.
+- The SG13G2 RTL proof passed in `make signoff`, but a second run of the
+  sign-off command on the same files (to record the figures) reported 77
+  unmatched registers; the cause is not known yet (runs/second_pass.rst).
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
@@ -56,9 +61,9 @@ Open:
 | target | wus_asap7 | wus_sg13g2 | source |
 |---|---|---|---|
 | clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | -31.2 / +119.3 / +171.6 ps | -0.714 / +1.058 / +1.540 ns | signoff run, f39eab8 |
+| setup WNS, func, slow / typical / fast | -31.2 / +195.3 / +306.9 ps | -0.714 / +1.541 / +2.082 ns | signoff run, f39eab8 |
 | setup TNS, func, slow | -0.148 ns (9 endpoints) | -19.81 ns (113 endpoints) | same |
-| setup WNS, shift, slow | +3.69 ns | +11.89 ns | same |
+| setup WNS, shift, slow | +4.34 ns | +14.44 ns | same |
 | hold WNS, func and shift, slow / typical / fast | -1.7 / +2.1 / -2.3 ps | +111 / +32 / -16.0 ps | same |
 | router violations, DRC, LVS | 0, 0 (21,863 stock-class markers), pass | 0, 0, pass | same |
 | antenna | no rules | 0 nets over | same |
