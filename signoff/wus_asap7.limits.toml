@@ -63,3 +63,7 @@ max = 768
 figure = "decision_margin_cycles"  # decision after the subframe's last RE, beyond one symbol's processing
 value = "bench_decision_cycles - bench_symbol_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 307.80 x 51.30 um, 6:1, core at 58% utilization
+max = 15791

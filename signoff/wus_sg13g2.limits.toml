@@ -63,3 +63,7 @@ max = 768
 figure = "decision_margin_cycles"  # decision after the subframe's last RE, beyond one symbol's processing
 value = "bench_decision_cycles - bench_symbol_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 2862.08 x 715.52 um, 4:1, core at 58% utilization
+max = 2047876
