@@ -69,6 +69,8 @@ set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.65
 set rc_settings $platform/setRC.tcl
+# The sign-off extraction takes one capacitance at every corner
+set wire_cap_scale {slow 1.0 fast 1.0}
 set buffer_cell BUFx2_ASAP7_75t_R
 set resizer_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* DFFASRHQN*}
 

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 read_sdc constraints/${level}_func.sdc
 
 # Set the wire models and routing layers
-source $rc_settings
+set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $resizer_dont_use
 

@@ -13,7 +13,7 @@ read_db $out/6_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-source $rc_settings
+set_wire_models
 
 # Set the routing layers and their capacity
 # On SG13G2, Metal2 and Metal3 keep most of their tracks free, because a

@@ -16,6 +16,31 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 
+# Set each scene's wire models from the kit's RC settings, with the wire
+# capacitance scaled as the sign-off extraction scales it at that corner
+# (SG13G2 slow 1.12, fast 0.88), so that repair sees the sign-off loads. A
+# session without named scenes times the slow corner.
+proc set_wire_models {} {
+  set handle [open $::rc_settings]
+  set settings [split [read $handle] "\n"]
+  close $handle
+  foreach name [sta::scenes] {
+    set corner [expr {$name eq "fast" ? "fast" : "slow"}]
+    set scale [dict get $::wire_cap_scale $corner]
+    foreach line $settings {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command options]} {
+        continue
+      }
+      set index [lsearch -exact $options -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset options $index [expr {[lindex $options $index] * $scale}]
+      }
+      $command {*}$options -corner $name
+    }
+  }
+}
+
 # Fail on any cell whose supply pins are not on a supply net
 proc check_supplies {block} {
   set unconnected {}

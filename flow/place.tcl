@@ -21,7 +21,7 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -l
 }
 
 # Set the wire models and routing layers
-source $rc_settings
+set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $resizer_dont_use
 

@@ -54,6 +54,8 @@ set max_routing_layer Metal5
 set min_clock_layer Metal2
 set place_density 0.65
 set rc_settings $platform/setRC.tcl
+# The sign-off extraction scales capacitance per corner by its SPEF unit
+set wire_cap_scale {slow 1.12 fast 0.88}
 set buffer_cell sg13g2_buf_2
 set resizer_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -180,7 +180,7 @@ close $listing
 
 # Read the constraints for repair
 read_sdc constraints/${level}_func.sdc
-source $rc_settings
+set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $resizer_dont_use
 

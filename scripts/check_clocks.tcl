@@ -23,7 +23,7 @@ read_sdc constraints/${level}_${mode}.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
-  source $rc_settings
+  set_wire_models
   if {$kit eq "asap7"} {
     set_wire_rc -clock -layer M5
   }
