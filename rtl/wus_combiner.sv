@@ -120,6 +120,7 @@ module wus_combiner #(
   logic                   valid_k3;
   logic [3:0]             slot_k4;
   logic                   pair_second_k4;
+  logic [SLOT_BITS-1:0]   read_entry;
 
   // Read the first subframe's sum while the final sum is formed
   always_ff @(posedge pipe_clk) begin
@@ -282,9 +283,16 @@ module wus_combiner #(
     end
   end
 
+  // Register the read slot next to the banks. The slot comes from the AXI
+  // slave in the center, so its wire gets a core cycle of its own and the
+  // bank read starts from a local flip-flop.
+  always_ff @(posedge clk_core) begin
+    read_entry <= read_slot[SLOT_BITS-1:0];
+  end
+
   // Read back a stored energy
   always_ff @(posedge clk_core) begin
-    read_energy <= energy_stored[read_slot[SLOT_BITS-1:0]] ? energy_bank[read_slot] : 32'd0;
+    read_energy <= energy_stored[read_entry] ? energy_bank[read_entry] : 32'd0;
   end
 
   assign busy = tap_valid || valid_k1 || square_valid || valid_k3 || energy_valid;

@@ -76,6 +76,9 @@ module wus_regs #(
   logic        write_root;
   logic        write_threshold;
   logic        read_core_state;
+  logic        read_from_lane;
+  logic        read_waiting;
+  logic        read_load;
   logic        write_mapped;
   logic        read_mapped;
   logic [31:0] read_value;
@@ -229,10 +232,12 @@ module wus_regs #(
                     || read_address[9:4] == 6'd2
                     || read_address[9:5] == 5'd2;
 
+  assign read_from_lane = read_address[9:5] == 5'd2;
+
   assign read_core_state = read_address == DECISION
                         || read_address == BEST_ENERGY
                         || read_address == NOISE
-                        || read_address[9:5] == 5'd2;
+                        || read_from_lane;
 
   always_comb begin
     read_value = 32'd0;
@@ -259,18 +264,24 @@ module wus_regs #(
     endcase
   end
 
-  // Answer the read one cycle after its request. Core state reads as 0 with
-  // SLVERR while the core reset is asserted.
+  // Answer the read one cycle after its request. An ENERGY read waits one
+  // cycle more, because each lane registers the slot before it reads its
+  // banks. Core state reads as 0 with SLVERR while the core reset is
+  // asserted at the edge that loads the data.
+  assign read_load = (read_request && !read_from_lane) || read_waiting;
+
   always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
-      read_done <= 1'b0;
+      read_waiting <= 1'b0;
+      read_done    <= 1'b0;
     end else begin
-      read_done <= read_request;
+      read_waiting <= read_request && read_from_lane;
+      read_done    <= read_load;
     end
   end
 
   always_ff @(posedge clk_axi) begin
-    if (read_request) begin
+    if (read_load) begin
       if (!read_mapped || (read_core_state && !core_rst_n)) begin
         read_data  <= 32'd0;
         read_error <= 1'b1;

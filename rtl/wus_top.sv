@@ -353,8 +353,9 @@ module wus_top #(
   );
 
   // Read ENERGY[h] from slot h / LANES of lane h mod LANES. The lane
-  // registers it on the first core edge after the address is held, and the
-  // register file samples it on the next AXI edge.
+  // registers the slot on the first core edge after the address is held and
+  // the energy on every edge from the second on, and the register file
+  // samples it on the second AXI edge.
   assign read_slot = 4'(read_address[4:0] >> LANE_BITS);
 
   // Name each lane's block u_lane_N, because placement finds a lane's cells
