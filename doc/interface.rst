@@ -174,6 +174,12 @@ at a time. Each channel's ready comes from a flip-flop, and ``axi_bvalid`` and
 ``axi_rvalid`` stay high with their data until the master takes them. Bits 1
 and 0 of an address are ignored.
 
+``axi_bvalid`` rises at the second clk_axi edge after the write is accepted
+(the later of the AW and W handshakes). ``axi_rvalid`` rises at the second
+clk_axi edge after the AR handshake, and at the third for ENERGY, because each
+lane registers the slot before it reads its energy bank. The read data and
+response are loaded at the edge before ``axi_rvalid`` rises.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,7 +195,7 @@ and 0 of an address are ignored.
    * - a read and a write accepted in the same cycle
      - the read returns the value from before the write
    * - read of ENERGY, DECISION, BEST_ENERGY or NOISE while the core reset is
-       asserted
+       asserted at the edge that loads the read data
      - SLVERR, data 0
    * - read of an energy while the lanes update it
      - the value from just before or just after the update, never a mix

@@ -493,3 +493,13 @@ Changes after freeze:
      - The sign-off command's RTL proof: ``u_detector.node_hyp[10]``
        differed through ``energy_hyp[5]``, a flip-flop that held a constant
        lane bit and that synthesis removed.
+   * - 5aab866
+     - Each lane's combiner registers the ENERGY read slot on the ungated
+       clk_core before its bank read, and the register file loads ENERGY
+       read data and the core-reset response one clk_axi edge later. Other
+       reads keep their timing, so a read and a write accepted together
+       still return the value from before the write.
+     - Sign-off timing of the second full pass: -31.2 ps at SS from
+       ``u_axi_slave.read_address[1]`` in the center to the lane 0
+       combiner's ``read_energy[31]``, through the 16:1 energy read, in one
+       clk_core period.

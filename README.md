@@ -19,7 +19,7 @@ hardened as two flat macros:
 ## Status
 
 Not signed off. The RTL was frozen at commit b5b8599 (LANES = 2) and changed
-once after freeze, at 9b2d081, for two reasons from the sign-off reports
+after freeze at 9b2d081 and 5aab866, for reasons from the sign-off reports
 (doc/specification.rst, RTL freeze). Both levels go through the whole flow
 to GDS and hand-off views. `make signoff` ran to its end in a fresh checkout
 of commit f39eab8 (runs/second_pass.rst). The sign-off command gave SIGNOFF
