@@ -459,6 +459,11 @@ The sign-off command's mutant check was run with its default draw and with
      - 27 of 30
      - 18 of 20
 
+Both draws were run again on ASAP7 after the ENERGY read change of 5aab866,
+and the default draw on SG13G2 with bench and coverage. They gave the same
+figures and survivors, and the lines below are those of that change. The
+SG13G2 default draw numbers the slot_k1 survivor 4 instead of 5.
+
 Each survivor of the earlier bench is listed below with the test that now
 catches it, or the reason why none can. Numbers are those of
 ``mutants/mutants.csv`` in the draw given.
@@ -494,7 +499,7 @@ catches it, or the reason why none can. Numbers are those of
        record goes through the second entry, and the mutant reports a stale
        record (DECISION 0x001F0003 instead of 0x00020003).
    * - default, 5
-     - wus_combiner.sv:151, bit 2 of lane 1's slot_k1 inverted
+     - wus_combiner.sv:152, bit 2 of lane 1's slot_k1 inverted
      - None possible. The inverted output also feeds the register's hold
        path, so the bit toggles at every pipeline edge while it holds.
        Exactly three edges pass from the load to the only read, so the read
@@ -531,7 +536,7 @@ catches it, or the reason why none can. Numbers are those of
        leaves the open state with that bank in use, and the mutant survives
        the ``re_ready`` monitor in every run.
    * - seed 2, 1
-     - wus_combiner.sv:245, lane 0's energy saturation select stuck at 0
+     - wus_combiner.sv:246, lane 0's energy saturation select stuck at 0
      - Caught by ``saturation``. saturation_even saturates hypothesis 22 in
        lane 0, and the wrapped energy loses the detection at c = 4.
    * - seed 2, 3
@@ -566,7 +571,7 @@ catches it, or the reason why none can. Numbers are those of
      - None possible. The term n(n+1) mod 262 never equals 128, the only
        nonzero value that the stuck bit turns into 0.
    * - seed 2, 95
-     - wus_combiner.sv:152, the load condition of slot_k1 inverted
+     - wus_combiner.sv:153, the load condition of slot_k1 inverted
      - None possible. slot_k1 then loads tap_slot in every cycle except the
        tap's, and tap_slot holds from one tap to the next, so slot_k1 is
        right from the cycle after the tap, two cycles before its only read.
