@@ -71,6 +71,13 @@ module wus_tb;
   localparam int ORDER_AW_FIRST = 1;
   localparam int ORDER_W_FIRST  = 2;
 
+  // Plans for a read that meets a write
+  localparam int MEET_TOGETHER    = 0;
+  localparam int MEET_AW_EARLY    = 1;
+  localparam int MEET_W_EARLY     = 2;
+  localparam int MEET_READ_AFTER  = 3;
+  localparam int MEET_READ_BEFORE = 4;
+
   // Reset domains
   localparam int CORE = 1;
   localparam int AXI  = 2;
@@ -149,6 +156,7 @@ module wus_tb;
   int     axi_reads;
   int     axi_writes;
   int     latency_checked;
+  int     meetings_checked;
   longint outside_ready_checked;
   longint decision_cycles_max;
   longint symbol_cycles_max;
@@ -481,6 +489,18 @@ module wus_tb;
     axi_reads++;
   endtask
 
+  // Follow IRQ_ENABLE for the irq monitor. irq may follow a new enable from the write's acceptance on,
+  // before its response, and may fall until a few cycles after the response of a write of 0.
+  function automatic void track_irq_enable(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                           input bit at_response);
+    if (address[11:2] != ADDR_IRQ_ENABLE[11:2] || !strobe[0]) return;
+    if (!at_response && (data & MASK_IRQ) != 0) irq_enable_shadow = data & MASK_IRQ;
+    if (at_response) begin
+      irq_enable_shadow = data & MASK_IRQ;
+      if (irq_enable_shadow == 0) irq_quiet_from = core_cycle + 4;
+    end
+  endfunction
+
   // Serve one write; the server process alone runs this
   task automatic serve_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                              output logic [1:0] resp);
@@ -514,10 +534,7 @@ module wus_tb;
       if (axi_wvalid && axi_wready) w_done = 1;
       if (aw_done && w_done) begin
         last_write_accept_cycle = core_cycle;
-
-        // irq may follow a new enable from the write's acceptance on, before its response
-        if (address[11:2] == ADDR_IRQ_ENABLE[11:2] && strobe[0] && (data & MASK_IRQ) != 0)
-          irq_enable_shadow = data & MASK_IRQ;
+        track_irq_enable(address, data, strobe, 0);
       end
       #(drive_ns);
       if (aw_done) begin
@@ -546,10 +563,7 @@ module wus_tb;
     end
     resp = axi_bresp;
     last_b_cycle = core_cycle;
-    if (address[11:2] == ADDR_IRQ_ENABLE[11:2] && strobe[0]) begin
-      irq_enable_shadow = data & MASK_IRQ;
-      if (irq_enable_shadow == 0) irq_quiet_from = core_cycle + 4;
-    end
+    track_irq_enable(address, data, strobe, 1);
     #(drive_ns);
     axi_writes++;
   endtask
@@ -1896,20 +1910,9 @@ module wus_tb;
     for (int r = 0; r < 27; r++) expect_register(addresses[r], shadow[r], "read-write register after the unmapped writes");
     expect_register(ADDR_STATUS, 0, "STATUS after the unmapped writes");
 
-    // Read and write accepted in one cycle
-    progress("a read and a write accepted in one cycle");
-    rotate_policies = 0;
-    for (int order = 0; order < 3; order++) begin
-      value = random_word() & MASK_FREQ;
-      read_and_write_together(order, ADDR_FREQ, shadow[1], value);
-      shadow[1] = value;
-    end
-    value = random_word();
-    read_and_write_together(0, ADDR_THRESHOLD + 12'd20, shadow[16], value);
-    shadow[16] = value;
-
     // Back-to-back reads with ready held high
     progress("back-to-back reads and writes with ready held high");
+    rotate_policies = 0;
     ready_policy = READY_HIGH;
     write_order = ORDER_TOGETHER;
     for (int i = 0; i < 40; i++) begin
@@ -1917,66 +1920,326 @@ module wus_tb;
       expect_register(ADDR_ROOT + 12'(4 * (i % 8)), i, "ROOT written back to back");
     end
     rotate_policies = 1;
+
+    check_meetings();
     if (ar_count != r_count || aw_count != b_count || w_count != b_count)
       fail($sformatf("beats unbalanced: %0d AR, %0d R, %0d AW, %0d W, %0d B", ar_count, r_count, aw_count, w_count, b_count));
     progress($sformatf("%0d AR and R beats, %0d AW, W and B beats, one each per transfer", ar_count, b_count));
   endtask
 
-  // Put AR, AW and W on the ports so that the read and the write are accepted at one edge
-  task automatic read_and_write_together(input int order, input logic [11:0] address, input logic [31:0] old_value,
-                                         input logic [31:0] new_value);
+  // Drive one read and one write to a plan and check the read's data and both responses. AR is accepted at
+  // the edge that completes the write (AW and W together, or one of them offered an edge early), or at the
+  // AXI edge after or before it.
+  task automatic meet(input int plan, input logic [11:0] read_address, input logic [11:0] write_address,
+                      input logic [31:0] write_data, input logic [3:0] strobe, input logic [31:0] expected_data,
+                      input logic [1:0] expected_rresp, input logic [1:0] expected_bresp, input string what);
     longint ar_at;
     longint aw_at;
     longint w_at;
-    int cycle;
+    longint write_at;
+    longint planned_gap;
     logic [31:0] data;
+    logic [1:0] rresp;
+    logic [1:0] bresp;
+    bit offer_read;
+    bit offer_address;
+    bit offer_data;
+    bit r_done;
+    bit b_done;
+    int cycle;
+    string relation;
     axi_acquire();
     axi_rready = 1'b1;
     axi_bready = 1'b1;
     ar_at = 0;
     aw_at = 0;
     w_at = 0;
+    write_at = 0;
+    r_done = 0;
+    b_done = 0;
     cycle = 0;
-    while (ar_at == 0 || aw_at == 0 || w_at == 0) begin
+    while (ar_at == 0 || write_at == 0 || !r_done || !b_done) begin
 
-      // Present W a cycle early for order 1, AW a cycle early for order 2
-      if (ar_at == 0 && cycle >= (order == 0 ? 0 : 1)) begin
+      // Offer each request when the plan lets it
+      offer_read = plan == MEET_READ_AFTER ? write_at != 0 : (plan == MEET_AW_EARLY || plan == MEET_W_EARLY ? cycle >= 1 : 1);
+      offer_address = plan == MEET_READ_BEFORE ? ar_at != 0 : (plan == MEET_W_EARLY ? cycle >= 1 : 1);
+      offer_data = plan == MEET_READ_BEFORE ? ar_at != 0 : (plan == MEET_AW_EARLY ? cycle >= 1 : 1);
+      if (ar_at == 0 && offer_read) begin
         axi_arvalid = 1'b1;
-        axi_araddr  = address;
+        axi_araddr  = read_address;
       end
-      if (aw_at == 0 && cycle >= (order == 1 ? 1 : 0)) begin
+      if (aw_at == 0 && offer_address) begin
         axi_awvalid = 1'b1;
-        axi_awaddr  = address;
+        axi_awaddr  = write_address;
       end
-      if (w_at == 0 && cycle >= (order == 2 ? 1 : 0)) begin
+      if (w_at == 0 && offer_data) begin
         axi_wvalid = 1'b1;
-        axi_wdata  = new_value;
-        axi_wstrb  = 4'hF;
+        axi_wdata  = write_data;
+        axi_wstrb  = strobe;
       end
+
+      // Record the handshakes of this edge
       @(posedge clk_axi);
       if (axi_arvalid && axi_arready) ar_at = core_cycle;
       if (axi_awvalid && axi_awready) aw_at = core_cycle;
       if (axi_wvalid && axi_wready) w_at = core_cycle;
+      if (axi_rvalid && !r_done) begin
+        data = axi_rdata;
+        rresp = axi_rresp;
+        r_done = 1;
+      end
+      if (axi_bvalid && !b_done) begin
+        bresp = axi_bresp;
+        b_done = 1;
+        last_b_cycle = core_cycle;
+        track_irq_enable(write_address, write_data, strobe, 1);
+      end
+      if (write_at == 0 && aw_at != 0 && w_at != 0) begin
+        write_at = core_cycle;
+        last_write_accept_cycle = write_at;
+        track_irq_enable(write_address, write_data, strobe, 0);
+      end
+
+      // Withdraw what was taken
       #(drive_ns);
-      if (ar_at != 0) axi_arvalid = 1'b0;
-      if (aw_at != 0) axi_awvalid = 1'b0;
-      if (w_at != 0) axi_wvalid = 1'b0;
+      if (ar_at != 0 && axi_arvalid) begin
+        axi_arvalid = 1'b0;
+        axi_araddr  = random_word();
+      end
+      if (aw_at != 0 && axi_awvalid) begin
+        axi_awvalid = 1'b0;
+        axi_awaddr  = random_word();
+      end
+      if (w_at != 0 && axi_wvalid) begin
+        axi_wvalid = 1'b0;
+        axi_wdata  = random_word();
+      end
       cycle++;
-      if (cycle > 100) fail("read or write never accepted");
+      if (cycle > 100) fail($sformatf("%0s: read of 0x%03h or write of 0x%03h never completed", what, read_address, write_address));
     end
-    while (!axi_rvalid) @(posedge clk_axi);
-    data = axi_rdata;
-    while (!axi_bvalid) @(posedge clk_axi);
-    #(drive_ns);
+    axi_release();
     axi_reads++;
     axi_writes++;
-    axi_release();
-    if (ar_at != (aw_at > w_at ? aw_at : w_at))
-      fail($sformatf("read and write not accepted in one cycle: AR at %0d, AW at %0d, W at %0d", ar_at, aw_at, w_at));
-    if (data !== old_value)
-      fail($sformatf("read accepted with a write to 0x%03h gives 0x%08h, expected the old 0x%08h", address, data, old_value));
     registers_checked++;
-    expect_register(address, new_value, "register written in the same cycle as a read");
+    meetings_checked++;
+
+    // Compare the edges with the plan, then the read and the responses
+    planned_gap = plan == MEET_READ_AFTER ? 2 : (plan == MEET_READ_BEFORE ? -2 : 0);
+    relation = planned_gap == 0 ? "at the edge of" : (planned_gap > 0 ? "one AXI cycle after" : "one AXI cycle before");
+    if (ar_at - write_at != planned_gap)
+      fail($sformatf("%0s: AR accepted at core edge %0d and the write at %0d, planned %0s the write", what, ar_at, write_at, relation));
+    if (data !== expected_data || rresp !== expected_rresp)
+      fail($sformatf("%0s: read of 0x%03h %0s a write of 0x%08h (WSTRB %b) to 0x%03h gives 0x%08h with response %0d, expected 0x%08h with %0d",
+                     what, read_address, relation, write_data, strobe, write_address, data, rresp, expected_data, expected_rresp));
+    if (bresp !== expected_bresp)
+      fail($sformatf("%0s: write to 0x%03h %0s answered %0d, expected %0d", what, write_address, relation, bresp, expected_bresp));
+  endtask
+
+  // Align the intake, break its framing, and wait for IRQ_STATUS.STREAM_ERROR
+  task automatic set_stream_error();
+    longint error_at;
+    logic [31:0] flags;
+    make_framing_error(error_at);
+    flags = 0;
+    for (int tries = 0; !(flags & IRQ_STREAM_ERROR); tries++) begin
+      if (tries > 20) fail("IRQ_STATUS.STREAM_ERROR never set by a framing error");
+      read_register(ADDR_IRQ_STATUS, flags);
+    end
+    if (flags != IRQ_STREAM_ERROR) fail($sformatf("IRQ_STATUS 0x%08h after a framing error outside a window", flags));
+  endtask
+
+  // Let a command reach the core, then read STATUS
+  task automatic expect_status_after_command(input logic [31:0] status, input string what);
+    wait_until_cycle(last_write_accept_cycle + 6);
+    expect_register(ADDR_STATUS, status, what);
+  endtask
+
+  // A read and a write that meet on every register class, and a read one AXI cycle after or before a write
+  task automatic check_meetings();
+    logic [11:0] core_addresses [35];
+    logic [31:0] core_values [35];
+    logic [11:0] addresses [27];
+    logic [31:0] masks [27];
+    logic [31:0] stored [27];
+    logic [11:0] unmapped [5] = '{12'h02C, 12'h03C, 12'h060, 12'h0C0, 12'hFFC};
+    logic [31:0] new_value;
+    logic [31:0] byte_mask;
+    logic [31:0] status;
+    logic [31:0] capability;
+    logic [31:0] data;
+    logic [11:0] other;
+    logic [3:0] strobe;
+    int nonzero;
+
+    // Core values of a decided window
+    progress("reads meeting writes: core values after case absence_early, whose energies hold a whole pair");
+    play_case("absence_early", SOURCE_STEADY);
+    rotate_policies = 0;
+    ready_policy = READY_HIGH;
+    write_order = ORDER_TOGETHER;
+    core_addresses[0] = ADDR_DECISION;
+    core_values[0] = expected_decision[expected_count - 1];
+    core_addresses[1] = ADDR_BEST_ENERGY;
+    core_values[1] = expected_best[expected_count - 1];
+    core_addresses[2] = ADDR_NOISE;
+    core_values[2] = expected_noise[expected_count - 1];
+    for (int h = 0; h < 32; h++) begin
+      core_addresses[3 + h] = ADDR_ENERGY + 12'(4 * h);
+      core_values[3 + h] = case_energy[h][31:0];
+    end
+    nonzero = 0;
+    foreach (core_values[k]) if (core_values[k] != 0) nonzero++;
+    if (nonzero < 30) fail($sformatf("only %0d of the 35 core values are nonzero, too few to tell a read from a write", nonzero));
+
+    // Read-only core values
+    progress("DECISION, BEST_ENERGY, NOISE and ENERGY[0] to ENERGY[31]: each read meets a write to itself and one to THRESHOLD");
+    for (int k = 0; k < 35; k++) begin
+      other = ADDR_THRESHOLD + 12'(4 * (k % 16));
+      new_value = random_word();
+      meet(k % 3, core_addresses[k], core_addresses[k], ~core_values[k], 4'hF, core_values[k], OKAY, OKAY,
+           "core value read with a write to itself");
+      meet((k + 1) % 3, core_addresses[k], other, new_value, 4'hF, core_values[k], OKAY, OKAY,
+           "core value read with a THRESHOLD write");
+      expect_register(other, new_value, "THRESHOLD written at the edge of a core value read");
+      meet(MEET_READ_AFTER, core_addresses[k], core_addresses[k], ~core_values[k], 4'hF, core_values[k], OKAY, OKAY,
+           "core value read right after a write to itself");
+      meet(MEET_READ_BEFORE, core_addresses[k], core_addresses[k], ~core_values[k], 4'hF, core_values[k], OKAY, OKAY,
+           "core value read right before a write to itself");
+      expect_register(core_addresses[k], core_values[k], "core value after writes that met reads");
+    end
+
+    // Read-write registers of the AXI domain
+    progress("CONFIG, FREQ, IRQ_ENABLE, ROOT and THRESHOLD: each read meets a write to itself in three orders, with WSTRB, and one cycle apart");
+    write_register(ADDR_IRQ_STATUS, MASK_IRQ);
+    addresses[0] = ADDR_CONFIG;
+    masks[0] = MASK_CONFIG;
+    addresses[1] = ADDR_FREQ;
+    masks[1] = MASK_FREQ;
+    addresses[2] = ADDR_IRQ_ENABLE;
+    masks[2] = MASK_IRQ;
+    for (int g = 0; g < 8; g++) begin
+      addresses[3 + g] = ADDR_ROOT + 12'(4 * g);
+      masks[3 + g] = MASK_ROOT;
+    end
+    for (int i = 0; i < 16; i++) begin
+      addresses[11 + i] = ADDR_THRESHOLD + 12'(4 * i);
+      masks[11 + i] = MASK_THRESHOLD;
+    end
+    for (int r = 0; r < 27; r++) begin
+      read_register(addresses[r], stored[r]);
+
+      // Same edge, in each order
+      for (int plan = MEET_TOGETHER; plan <= MEET_W_EARLY; plan++) begin
+        new_value = random_word();
+        meet(plan, addresses[r], addresses[r], new_value, 4'hF, stored[r], OKAY, OKAY, "read-write register read with a write to itself");
+        stored[r] = new_value & masks[r];
+        expect_register(addresses[r], stored[r], "read-write register written at the edge of a read");
+      end
+
+      // Same edge, some bytes only
+      new_value = random_word();
+      strobe = 4'(1 + random_below(14));
+      byte_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      meet(MEET_TOGETHER, addresses[r], addresses[r], new_value, strobe, stored[r], OKAY, OKAY,
+           "read-write register read with a write of some bytes");
+      stored[r] = (stored[r] & ~byte_mask) | (new_value & byte_mask & masks[r]);
+      expect_register(addresses[r], stored[r], "read-write register after a write of some bytes at the edge of a read");
+
+      // One cycle apart
+      new_value = random_word();
+      meet(MEET_READ_AFTER, addresses[r], addresses[r], new_value, 4'hF, new_value & masks[r], OKAY, OKAY,
+           "read-write register read right after a write");
+      stored[r] = new_value & masks[r];
+      new_value = random_word();
+      meet(MEET_READ_BEFORE, addresses[r], addresses[r], new_value, 4'hF, stored[r], OKAY, OKAY,
+           "read-write register read right before a write");
+      stored[r] = new_value & masks[r];
+      expect_register(addresses[r], stored[r], "read-write register after a write right after a read");
+    end
+    write_register(ADDR_IRQ_ENABLE, 0);
+    stored[2] = 0;
+
+    // Write-one-to-clear
+    progress("IRQ_STATUS: reads meet writes of 0, of a flag with its byte disabled, and write-one-to-clear");
+    set_stream_error();
+    meet(MEET_TOGETHER, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, 0, 4'hF, IRQ_STREAM_ERROR, OKAY, OKAY, "IRQ_STATUS read with a write of 0");
+    expect_register(ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, "IRQ_STATUS after a write of 0");
+    meet(MEET_W_EARLY, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, 4'b1110, IRQ_STREAM_ERROR, OKAY, OKAY,
+         "IRQ_STATUS read with a clear whose byte is disabled");
+    expect_register(ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, "IRQ_STATUS after a clear whose byte is disabled");
+    meet(MEET_TOGETHER, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, MASK_IRQ, 4'hF, IRQ_STREAM_ERROR, OKAY, OKAY,
+         "IRQ_STATUS read with write-one-to-clear");
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS cleared at the edge of a read");
+    set_stream_error();
+    meet(MEET_AW_EARLY, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, 4'h1, IRQ_STREAM_ERROR, OKAY, OKAY,
+         "IRQ_STATUS read with write-one-to-clear, AW early");
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS cleared at the edge of a read, AW early");
+    set_stream_error();
+    meet(MEET_READ_AFTER, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, 4'hF, 0, OKAY, OKAY,
+         "IRQ_STATUS read right after write-one-to-clear");
+    set_stream_error();
+    meet(MEET_READ_BEFORE, ADDR_IRQ_STATUS, ADDR_IRQ_STATUS, IRQ_STREAM_ERROR, 4'hF, IRQ_STREAM_ERROR, OKAY, OKAY,
+         "IRQ_STATUS read right before write-one-to-clear");
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS cleared right after a read");
+
+    // Read-only registers of the AXI domain
+    progress("ID, CAPABILITY and STATUS: each read meets a write to itself");
+    capability = {16'h0, 8'(32 / lanes), 8'(lanes)};
+    read_register(ADDR_STATUS, status);
+    for (int plan = MEET_TOGETHER; plan <= MEET_READ_BEFORE; plan++) begin
+      meet(plan, ADDR_ID, ADDR_ID, ~ID_VALUE, 4'hF, ID_VALUE, OKAY, OKAY, "ID read with a write to itself");
+      meet(plan, ADDR_CAPABILITY, ADDR_CAPABILITY, ~capability, 4'hF, capability, OKAY, OKAY, "CAPABILITY read with a write to itself");
+      meet(plan, ADDR_STATUS, ADDR_STATUS, ~status, 4'hF, status, OKAY, OKAY, "STATUS read with a write to itself");
+    end
+    expect_register(ADDR_ID, ID_VALUE, "ID after writes that met reads");
+    expect_register(ADDR_CAPABILITY, capability, "CAPABILITY after writes that met reads");
+    expect_register(ADDR_STATUS, status, "STATUS after writes that met reads");
+
+    // Commands, against the registers that they change and the core values that they leave
+    progress("CTRL: START and STOP meet reads of CTRL, STATUS, DECISION and ENERGY, the window left pending");
+    if (status & (STATUS_BUSY | STATUS_CORE_RESET)) fail($sformatf("STATUS 0x%08h before the commands", status));
+    meet(MEET_TOGETHER, ADDR_CTRL, ADDR_CTRL, CTRL_START, 4'hF, 0, OKAY, OKAY, "CTRL read with START");
+    expect_status_after_command(status | STATUS_BUSY, "STATUS after START at the edge of a CTRL read");
+    meet(MEET_W_EARLY, ADDR_STATUS, ADDR_CTRL, CTRL_STOP, 4'hF, status | STATUS_BUSY, OKAY, OKAY, "STATUS read with STOP");
+    expect_status_after_command(status, "STATUS after STOP at the edge of a STATUS read");
+    meet(MEET_AW_EARLY, ADDR_STATUS, ADDR_CTRL, CTRL_START, 4'hF, status, OKAY, OKAY, "STATUS read with START");
+    expect_status_after_command(status | STATUS_BUSY, "STATUS after START at the edge of a STATUS read");
+    meet(MEET_TOGETHER, core_addresses[20], ADDR_CTRL, CTRL_STOP, 4'hF, core_values[20], OKAY, OKAY, "ENERGY[17] read with STOP");
+    expect_status_after_command(status, "STATUS after STOP at the edge of an ENERGY read");
+    meet(MEET_TOGETHER, ADDR_DECISION, ADDR_CTRL, CTRL_START, 4'hF, core_values[0], OKAY, OKAY, "DECISION read with START");
+    expect_status_after_command(status | STATUS_BUSY, "STATUS after START at the edge of a DECISION read");
+    meet(MEET_READ_BEFORE, ADDR_STATUS, ADDR_CTRL, CTRL_STOP, 4'hF, status | STATUS_BUSY, OKAY, OKAY, "STATUS read right before STOP");
+    expect_status_after_command(status, "STATUS after STOP right after a STATUS read");
+    meet(MEET_READ_BEFORE, ADDR_STATUS, ADDR_CTRL, CTRL_START, 4'hF, status, OKAY, OKAY, "STATUS read right before START");
+    expect_status_after_command(status | STATUS_BUSY, "STATUS after START right after a STATUS read");
+    meet(MEET_TOGETHER, ADDR_CTRL, ADDR_CTRL, CTRL_STOP, 4'b1110, 0, OKAY, OKAY, "CTRL read with STOP whose byte is disabled");
+    expect_status_after_command(status | STATUS_BUSY, "STATUS after STOP whose byte is disabled");
+    meet(MEET_W_EARLY, ADDR_CTRL, ADDR_CTRL, CTRL_STOP, 4'hF, 0, OKAY, OKAY, "CTRL read with STOP");
+    expect_status_after_command(status, "STATUS after STOP at the edge of a CTRL read");
+    wait_core(200);
+    if (decision_cycle_queue.size() != 0) fail("a pending window cancelled by STOP gave a decision");
+
+    // Unmapped addresses
+    progress("unmapped addresses: reads and writes meet there and at mapped registers");
+    for (int u = 0; u < 5; u++) begin
+      meet(u % 3, unmapped[u], unmapped[u], random_word(), 4'hF, 0, SLVERR, SLVERR, "unmapped read with an unmapped write");
+      new_value = random_word();
+      meet(MEET_TOGETHER, unmapped[u], ADDR_FREQ, new_value, 4'hF, 0, SLVERR, OKAY, "unmapped read with a FREQ write");
+      stored[1] = new_value & MASK_FREQ;
+      meet(MEET_TOGETHER, ADDR_FREQ, unmapped[u], random_word(), 4'hF, stored[1], OKAY, SLVERR, "FREQ read with an unmapped write");
+      meet(MEET_TOGETHER, core_addresses[3 + 7 * u], unmapped[u], random_word(), 4'hF, core_values[3 + 7 * u], OKAY, SLVERR,
+           "ENERGY read with an unmapped write");
+      meet(MEET_READ_AFTER, unmapped[u], unmapped[u], random_word(), 4'hF, 0, SLVERR, SLVERR, "unmapped read right after an unmapped write");
+      meet(MEET_READ_BEFORE, unmapped[u], unmapped[u], random_word(), 4'hF, 0, SLVERR, SLVERR, "unmapped read right before an unmapped write");
+      expect_register(ADDR_FREQ, stored[1], "FREQ after unmapped writes");
+    end
+
+    // Every register as left
+    progress("read-back of every core value and read-write register");
+    for (int k = 0; k < 35; k++) expect_register(core_addresses[k], core_values[k], "core value at the end of the meetings");
+    for (int r = 0; r < 27; r++) expect_register(addresses[r], stored[r], "read-write register at the end of the meetings");
+    rotate_policies = 1;
+    progress($sformatf("%0d reads accepted at the edge of a write or one AXI cycle from it, each as expected", meetings_checked));
   endtask
 
   task automatic run_reset_core();
@@ -2253,6 +2516,7 @@ module wus_tb;
     axi_reads = 0;
     axi_writes = 0;
     latency_checked = 0;
+    meetings_checked = 0;
     outside_ready_checked = 0;
     decision_cycles_max = 0;
     symbol_cycles_max = 0;
