@@ -296,7 +296,7 @@ random traffic ahead of a reset writes START and STOP at random, so no case
 file says where its windows open. The monitor therefore pauses from the start
 of that traffic until the core reset that follows it, and a run fails if the
 monitor is still paused at its end. The ``SUMMARY`` line counts the edges
-checked, about 215,000 over the twelve runs.
+checked, about 224,000 over the twelve runs.
 
 Runs
 ~~~~
@@ -351,14 +351,14 @@ Runs
        decision must continue at the ports, and the error decision at c = 2
        follows it at once with BEST_ENERGY, NOISE and every energy 0.
    * - ``axi``
-     - none
+     - absence_early
      - Reset value of every register. Every WSTRB pattern on every read-write
        register, with random bits 1 and 0 of the address. Read-only registers
        and CTRL with byte 0 disabled ignore writes and answer OKAY. All 957
-       unmapped words answer SLVERR and read 0. A read and a write accepted
-       at one edge, with AW, W or both arriving first, give the old value.
-       Ready is held high, held low for 12 cycles, or random, and AW and W
-       arrive in either order or together.
+       unmapped words answer SLVERR and read 0. Ready is held high, held low
+       for 12 cycles, or random, and AW and W arrive in either order or
+       together. Then, after absence_early, a read meets a write on every
+       register class (see Reads that meet writes below).
    * - ``irq``
      - duration_3, detect_count_1
      - STREAM_ERROR from a framing error outside a window. DECISION and
@@ -399,6 +399,87 @@ fourth after it rises. Requests held through the reset are accepted at the
 fifth. A read issued so that it is accepted in the first AXI cycle after a
 core reset ends gets OKAY and 0. After each reset the bench checks the
 registers, the energies and BUSY, and the next case must decide bit for bit.
+
+Reads that meet writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification requires that a read accepted in the same cycle
+as a write returns the value from before the write. The ``axi`` run holds
+every register class of the register map to this rule. It first plays
+absence_early, so that DECISION, BEST_ENERGY, NOISE and all 32 energies hold
+the nonzero values of a closed window, and then drives AR, AW and W itself
+with both response ready inputs held high. In a meeting, AR is accepted at
+the clk_axi edge that completes the write: with AW and W together, with W
+after AW was accepted an edge earlier, or with AW after W. The bench also
+places the read at the AXI edge after the write's acceptance, where it must
+return the new value, and at the edge before it, where it must return the
+old one. A transfer whose edges differ from its plan fails the run, as does a
+wrong read value, a wrong response on either channel, or a wrong register
+value afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Registers
+     - Write that meets the read
+     - Read returns
+     - Checked afterwards
+   * - Read-only, core domain
+     - DECISION, BEST_ENERGY, NOISE, ENERGY[0] to ENERGY[31]
+     - the inverted value to the same address, at the edge in one of the
+       three orders and one cycle before and after; a random THRESHOLD[i]
+       value at the edge
+     - the value of the case, OKAY
+     - the value of the case; THRESHOLD[i] holds the new value
+   * - Read-write, AXI domain
+     - CONFIG, FREQ, IRQ_ENABLE, ROOT[0] to ROOT[7], THRESHOLD[0] to
+       THRESHOLD[15]
+     - a random value at the edge in each of the three orders, and with
+       random WSTRB bits low; a random value one cycle before and after
+     - the old value, and the new value one cycle after the write
+     - the written fields and bytes
+   * - Write-one-to-clear
+     - IRQ_STATUS, with STREAM_ERROR set by a framing error
+     - 0; STREAM_ERROR with byte 0 disabled; STREAM_ERROR with AW and W
+       together, with AW early, and one cycle before and after
+     - STREAM_ERROR set, and 0 one cycle after the clear
+     - STREAM_ERROR cleared only by a clear whose byte is enabled
+   * - Read-only, AXI domain
+     - ID, CAPABILITY, STATUS
+     - the inverted value to the same address, at the edge in each order and
+       one cycle before and after
+     - the value, OKAY
+     - the value
+   * - Command
+     - CTRL, with reads of CTRL, STATUS, DECISION and ENERGY[17]
+     - START, STOP, and STOP with byte 0 disabled, while no window is open
+     - CTRL 0; STATUS as before the command, so BUSY 0 at the edge of START
+       and 1 at the edge of STOP; the core value
+     - STATUS six clk_core cycles after the write, with BUSY set by START and
+       cleared by STOP on the pending window, and no decision
+   * - Unmapped
+     - 0x02C, 0x03C, 0x060, 0x0C0, 0xFFC
+     - a write to the same address, at the edge and one cycle before and
+       after; a FREQ write at the edge of an unmapped read; an unmapped write
+       at the edge of a FREQ or ENERGY read
+     - 0 with SLVERR for an unmapped read, the value with OKAY for a mapped
+       one; B is SLVERR for an unmapped write and OKAY for FREQ
+     - FREQ holds the mapped write's value
+
+The run ends by reading every core value and read-write register again, and
+prints the number of meetings that it checked (362 at two lanes).
+
+The case passed in the ``axi`` run on both levels, with
+``signoff run signoff/wus_asap7.toml --only bench`` and the same for
+wus_sg13g2, on the RTL of commit a8634c7. It was seen to fail on two bad
+inputs, each a bench that expected the wrong value in one meeting. With the
+CONFIG read expected to return the written value, the run stopped with
+``read of 0x010 at the edge of a write of 0x312688e5 (WSTRB 1111) to 0x010
+gives 0x000c0700 with response 0, expected 0x01260801``. With the STATUS read
+expected to show BUSY at the edge of START, it stopped with ``read of 0x00c
+at the edge of a write of 0x00000001 (WSTRB 1111) to 0x008 gives 0x00000000
+with response 0, expected 0x00000001``.
 
 Figures
 ~~~~~~~
@@ -583,6 +664,11 @@ catches it, or the reason why none can. Numbers are those of
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
+* STATUS read one AXI cycle after START or STOP. The interface lets BUSY
+  rise up to four clk_core cycles after the write's acceptance, so the bench
+  reads STATUS six cycles after it.
+* A read that meets a write while its response ready input is low, during a
+  reset, or while the core updates the value read.
 * An energy read while the lanes update it. ENERGY is read only after the
   final decision.
 * The delay from a hardware-set flag to ``irq``, which the interface does not
