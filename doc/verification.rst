@@ -411,11 +411,14 @@ the nonzero values of a closed window, and then drives AR, AW and W itself
 with both response ready inputs held high. In a meeting, AR is accepted at
 the clk_axi edge that completes the write: with AW and W together, with W
 after AW was accepted an edge earlier, or with AW after W. The bench also
-places the read at the AXI edge after the write's acceptance, where it must
-return the new value, and at the edge before it, where it must return the
-old one. A transfer whose edges differ from its plan fails the run, as does a
-wrong read value, a wrong response on either channel, or a wrong register
-value afterwards.
+offers the read at the AXI edge after the write's acceptance, where it must
+return the new value, and the write at the edge after the read's acceptance,
+where the read must return the old value. A meeting that is not accepted at
+one edge fails the run, as does a wrong read value, a wrong response on
+either channel, or a wrong register value afterwards. The interface lets the
+slave hold a ready low, so a read planned one cycle from a write only has to
+keep its order. The run counts those that came at the next edge, and fails
+if none did.
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +471,13 @@ value afterwards.
      - FREQ holds the mapped write's value
 
 The run ends by reading every core value and read-write register again, and
-prints the number of meetings that it checked (362 at two lanes).
+prints what it checked: at two lanes, 218 meetings at one edge, and 144 reads
+one AXI cycle after or before a write, all of them at the next edge.
 
 The case passed in the ``axi`` run on both levels, with
-``signoff run signoff/wus_asap7.toml --only bench`` and the same for
-wus_sg13g2, on the RTL of commit a8634c7. It was seen to fail on two bad
+``signoff run signoff/wus_asap7.toml --only bench,coverage`` and the same for
+wus_sg13g2, on the RTL of commit a8634c7. Line and branch coverage stayed at
+100% and 99.5%, and the twelve runs took 6.4 s of simulation. It was seen to fail on two bad
 inputs, each a bench that expected the wrong value in one meeting. With the
 CONFIG read expected to return the written value, the run stopped with
 ``read of 0x010 at the edge of a write of 0x312688e5 (WSTRB 1111) to 0x010

@@ -157,6 +157,8 @@ module wus_tb;
   int     axi_writes;
   int     latency_checked;
   int     meetings_checked;
+  int     adjacent_planned;
+  int     adjacent_checked;
   longint outside_ready_checked;
   longint decision_cycles_max;
   longint symbol_cycles_max;
@@ -2021,13 +2023,19 @@ module wus_tb;
     axi_reads++;
     axi_writes++;
     registers_checked++;
-    meetings_checked++;
 
-    // Compare the edges with the plan, then the read and the responses
+    // Compare the edges with the plan. A read planned one AXI cycle after or before the write may come later
+    // where the slave holds a ready low, which the interface allows, so only the order is required there.
     planned_gap = plan == MEET_READ_AFTER ? 2 : (plan == MEET_READ_BEFORE ? -2 : 0);
     relation = planned_gap == 0 ? "at the edge of" : (planned_gap > 0 ? "one AXI cycle after" : "one AXI cycle before");
-    if (ar_at - write_at != planned_gap)
+    if (planned_gap == 0 ? ar_at != write_at : (planned_gap > 0 ? ar_at - write_at < 2 : write_at - ar_at < 2))
       fail($sformatf("%0s: AR accepted at core edge %0d and the write at %0d, planned %0s the write", what, ar_at, write_at, relation));
+    if (planned_gap == 0) meetings_checked++;
+    else adjacent_planned++;
+    if (planned_gap != 0 && ar_at - write_at == planned_gap) adjacent_checked++;
+    else if (planned_gap != 0) relation = planned_gap > 0 ? "after" : "before";
+
+    // Compare the read and the responses
     if (data !== expected_data || rresp !== expected_rresp)
       fail($sformatf("%0s: read of 0x%03h %0s a write of 0x%08h (WSTRB %b) to 0x%03h gives 0x%08h with response %0d, expected 0x%08h with %0d",
                      what, read_address, relation, write_data, strobe, write_address, data, rresp, expected_data, expected_rresp));
@@ -2239,7 +2247,9 @@ module wus_tb;
     for (int k = 0; k < 35; k++) expect_register(core_addresses[k], core_values[k], "core value at the end of the meetings");
     for (int r = 0; r < 27; r++) expect_register(addresses[r], stored[r], "read-write register at the end of the meetings");
     rotate_policies = 1;
-    progress($sformatf("%0d reads accepted at the edge of a write or one AXI cycle from it, each as expected", meetings_checked));
+    progress($sformatf("%0d reads accepted at the edge of a write, and %0d of %0d planned one AXI cycle from a write accepted so, each as expected",
+                       meetings_checked, adjacent_checked, adjacent_planned));
+    if (adjacent_checked == 0) fail("no read was accepted one AXI cycle from a write");
   endtask
 
   task automatic run_reset_core();
@@ -2517,6 +2527,8 @@ module wus_tb;
     axi_writes = 0;
     latency_checked = 0;
     meetings_checked = 0;
+    adjacent_planned = 0;
+    adjacent_checked = 0;
     outside_ready_checked = 0;
     decision_cycles_max = 0;
     symbol_cycles_max = 0;
