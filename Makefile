@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only groute signoff FORCE
+.PHONY: synth size-table scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -93,6 +93,11 @@ $(OUT)/synth.digest: $(wildcard rtl/*.sv rtl/$(KIT)/*.sv) flow/synth.tcl flow/ab
 $(OUT)/synth.v: $(OUT)/synth.digest
 	$(YOSYS) -q -l $(OUT)/synth.log -c flow/synth.tcl
 	cat $(OUT)/synth.stat
+
+# cells by unit and kind, as tabled in the specification
+size-table: $(OUT)/synth.v
+	$(YOSYS) -q -c scripts/size_table.tcl
+	cat $(OUT)/size_table.rst
 
 # scan flip-flops
 $(OUT)/scan.digest: $(OUT)/synth.v flow/scan.tcl $(STAGE_TOOLS) FORCE

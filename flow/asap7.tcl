@@ -34,7 +34,9 @@ set flop_libs [asap7_libs SS {LVT}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set abc_driver BUFx2_ASAP7_75t_R
 set abc_load 3.9
-set abc_period 1017
+# ABC's target is the logic share of a stage, without clock-to-Q, setup,
+# uncertainty, OCV and wire
+set abc_period 650
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set pass_buffer {BUFx2_ASAP7_75t_R A Y}

@@ -19,7 +19,9 @@ set flop_libs $slow_libs
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr* sg13g2_dllrq*}
 set abc_driver sg13g2_buf_4
 set abc_load 6.0
-set abc_period 5425
+# ABC's target is the logic share of a stage, without clock-to-Q, setup,
+# uncertainty, OCV and wire
+set abc_period 3500
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_2 A X}
