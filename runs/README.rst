@@ -149,6 +149,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - map-sg13g2-delay
+     - wus_sg13g2
+     - placement, flow 12460e4, delay map
+     - -0.145 ns
+     - -1.292 ns
+     - not run
+     - not run
+     - not run
+     - 1,196,441 um2 (61%)
+     - area_mapping.rst
+   * - map-sg13g2-area
+     - wus_sg13g2
+     - placement, flow 12460e4, area map (not kept)
+     - -0.280 ns
+     - -6.211 ns
+     - not run
+     - not run
+     - not run
+     - 1,161,697 um2 (59%)
+     - area_mapping.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
