@@ -421,9 +421,10 @@ Delay target
 ~~~~~~~~~~~~
 
 ABC times each module's logic on its own at the slow corner, with a fixed
-driver and output load and without placed wires. Its delay target (``abc_period`` in the kit's
-settings) is therefore the part of a pipeline stage that the gates may take:
-the period less clock-to-Q and setup, uncertainty, OCV, skew and wire.
+driver and output load and without placed wires. Its delay target
+(``abc_period`` in the kit's settings) is therefore the part of a pipeline
+stage that the gates may take: the period less clock-to-Q and setup,
+uncertainty, OCV, skew and wire.
 
 .. list-table::
    :header-rows: 1

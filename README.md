@@ -116,6 +116,7 @@ its SIGNOFF PASS counts as signed off.
 ```
 make ci                              # the test command: what CI runs
 make synth LEVEL=wus_asap7           # or wus_sg13g2
+make size-table LEVEL=wus_asap7      # cells by unit and kind in the synthesized netlist
 make place LEVEL=wus_asap7           # synthesis, scan swap, floorplan, grid, placement
 make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed database
 make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
