@@ -33,6 +33,8 @@ switch $kit {
     set clock_wire_limit 40
     set delay_cell BUFx4_ASAP7_75t_L
     set balance_limit 25
+    set leaf_step 16
+    set branch_buffer {BUFx4_ASAP7_75t_L A Y}
     set gate_size_pattern {^ICGx(\d+)_ASAP7_75t_(\w+)$}
     set gate_sizes {1 2 3 4 5}
     set gate_cell_format ICGx%s_ASAP7_75t_%s
@@ -47,6 +49,8 @@ switch $kit {
     set clock_wire_limit 300
     set delay_cell sg13g2_buf_4
     set balance_limit 0.1
+    set leaf_step 0.1
+    set branch_buffer {sg13g2_buf_8 A X}
     set gate_size_pattern {^sg13g2_slgcp_(\d+)()$}
     set gate_sizes {1}
     set gate_cell_format sg13g2_slgcp_%s
@@ -54,6 +58,11 @@ switch $kit {
     set gate_slew_target 0.125
   }
 }
+
+set leaf_rounds 10
+set leaf_target_fraction 0.97
+
+set tree_buffers [dict get [list {*}$tree_options] -buf_list]
 
 # Build both trees
 set start [clock seconds]
@@ -66,6 +75,217 @@ repair_clock_nets -max_wire_length $clock_wire_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
+
+# Balance each clock's registers to a common arrival by delaying the early
+# branches, because the tree builder balances gated against free branches
+# coarsely. A register behind a clock gate arrives a gate's delay later than
+# a free one (about 60 ps on ASAP7 and 0.65 ns on SG13G2 in the second full
+# pass), and the free registers hold most of the port registers. The target
+# is a high percentile of each clock's arrivals, so that a few late outliers
+# do not pull every branch up to them.
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register clock pins and clock nets that a clock net drives
+proc clock_loads {net} {
+  set registers {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[get_property [sta_pin $iterm] is_register_clock]} {
+      lappend registers $iterm
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend children [$output getNet]
+      }
+    }
+  }
+  return [list $registers $children]
+}
+
+# Find where to delay, top down. Return {all LEAST} when every register
+# below a net is at least a step early, LEAST being the smallest lead, else
+# {some ENTRIES} with an entry {net load_pins lead} for each branch to delay,
+# with no load pins where the whole net is delayed.
+proc early_branches {net target step} {
+  lassign [clock_loads $net] registers children
+  set all_early 1
+  set least ""
+  set early_registers {}
+  set early_least ""
+  foreach iterm $registers {
+    set lead [expr {$target - [get_property [sta_pin $iterm] arrival_max_rise]}]
+    if {$lead >= $step} {
+      lappend early_registers $iterm
+      set early_least [expr {$early_least eq "" ? $lead : min($early_least, $lead)}]
+    } else {
+      set all_early 0
+    }
+    set least [expr {$least eq "" ? $lead : min($least, $lead)}]
+  }
+  set found {}
+  foreach child $children {
+    lassign [early_branches $child $target $step] kind result
+    if {$kind eq "all"} {
+      lappend found [list $child {} $result]
+      set least [expr {$least eq "" ? $result : min($least, $result)}]
+    } else {
+      set all_early 0
+      lappend found {*}$result
+    }
+  }
+  if {$all_early && $least ne ""} {
+    return [list all $least]
+  }
+  if {[llength $early_registers]} {
+    lappend found [list $net $early_registers $early_least]
+  }
+  return [list some $found]
+}
+
+# Arrival at a given fraction of a clock's sorted register arrivals
+proc arrival_percentile {clock fraction} {
+  set arrivals [lsort -real [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]]
+  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+}
+
+# Hang the registers of the west end, the reset synchronizers, on a branch
+# of their own from the clock port. The tree reaches them from a leaf in
+# the lanes, so they came out up to 0.7 ns late on SG13G2, and they are port
+# registers. The balance below then delays the new branch to the target.
+lassign $branch_buffer branch_cell branch_input branch_output
+set west_edge ""
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  if {$west_edge eq "" || [$box xMin] < $west_edge} {
+    set west_edge [$box xMin]
+  }
+}
+foreach clock {clk_core clk_axi} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set west_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    if {$x < $west_edge} {
+      lappend west_pins [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+  }
+  if {![llength $west_pins]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set old_nets {}
+  foreach iterm $west_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    lappend old_nets [$iterm getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${clock}_west_branch]
+  set net [odb::dbNet_create $block ${clock}_west_branch]
+  $net setSigType CLOCK
+  [$buffer findITerm $branch_input] connect $port_net
+  [$buffer findITerm $branch_output] connect $net
+  $buffer setLocation [expr {$x_sum / [llength $west_pins]}] [expr {$y_sum / [llength $west_pins]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $west_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # Remove the tree buffers that drove only these registers
+  foreach old_net [lsort -unique $old_nets] {
+    while {[llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set input_net ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      if {$input_net eq ""} {
+        break
+      }
+      set old_net $input_net
+    }
+  }
+  puts "Moved [llength $west_pins] west end registers of $clock to a branch of their own"
+}
+estimate_parasitics -placement
+
+# Delay each early branch by as many buffers as its lead calls for, in
+# rounds, against a target fixed before the first round. The count is held
+# below the lead, because a buffer on a long branch delays more than a step.
+set targets [dict create]
+foreach clock {clk_core clk_axi} {
+  dict set targets $clock [arrival_percentile $clock $leaf_target_fraction]
+}
+set delayed 0
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set inserted 0
+  foreach clock {clk_core clk_axi} {
+    set target [dict get $targets $clock]
+    lassign [early_branches [[$block findBTerm $clock] getNet] $target $leaf_step] kind branches
+    if {$kind eq "all"} {
+      set branches {}
+    }
+    set branches [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $branches]
+    foreach branch $branches {
+      lassign $branch net load_iterms lead
+      set count [expr {max(1, int(0.5 * $lead / $leaf_step))}]
+      if {[llength $load_iterms]} {
+        set x 0
+        set y 0
+        foreach iterm $load_iterms {
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        set location [list [ord::dbu_to_microns [expr {$x / [llength $load_iterms]}]] [ord::dbu_to_microns [expr {$y / [llength $load_iterms]}]]]
+        set load_pins [lmap iterm $load_iterms {sta_pin $iterm}]
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell $branch_cell -load_pins $load_pins -location $location -buffer_name ${clock}_delay_$delayed
+          incr delayed
+        }
+      } else {
+        # Delay a whole net with a buffer of its driver's strength where the
+        # driver is a tree buffer, so that the net's slew stays as built
+        set cell $branch_cell
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            lassign [$driver getLocation] x y
+            if {[[$driver getMaster] getName] in $tree_buffers} {
+              set cell [[$driver getMaster] getName]
+            }
+          }
+        }
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location -buffer_name ${clock}_delay_$delayed
+          incr delayed
+        }
+      }
+      incr inserted
+    }
+    puts [format "Balance round %d %s target %.3f, %d branches delayed" $round $clock $target [llength $branches]]
+  }
+  estimate_parasitics -placement
+  if {!$inserted} {
+    break
+  }
+}
+puts "Added $delayed branch delay buffers"
 
 # Mean late clock arrival at register clock pins. With both scenes loaded
 # the late arrival is the slow scene's.

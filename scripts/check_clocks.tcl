@@ -108,6 +108,98 @@ report_check "crossing balance" [expr {$core_count > 0 && $axi_count > 0 && abs(
   [format "clk_core mean %.*f at %d registers, clk_axi mean %.*f at %d registers, difference %.*f %s, limit %s" \
     $digits $core_mean $core_count $digits $axi_mean $axi_count $digits $difference $unit $limit]
 
+# Register clock pins of the registers on port paths, the data inputs'
+# first registers and the outputs' last
+proc port_register_pins {} {
+  set registers {}
+  set from_inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $from_inputs {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set to_outputs [find_timing_paths -to [all_outputs] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $to_outputs {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set pins {}
+  foreach inst [lsort -unique $registers] {
+    lappend pins {*}[get_pins -of_objects [get_cells $inst] -filter "is_clock"]
+  }
+  return $pins
+}
+
+# Name the region of the die that holds a cell: the fence whose box
+# holds its center, or the west end west of every fence
+set block [ord::get_db_block]
+set fences {}
+set west_edge ""
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  lappend fences [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$west_edge eq "" || [$box xMin] < $west_edge} {
+    set west_edge [$box xMin]
+  }
+}
+proc region_of {cell} {
+  global fences west_edge
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $west_edge} {
+    return west_end
+  }
+  foreach fence $fences {
+    lassign $fence name x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return $name
+    }
+  }
+  return outside
+}
+
+# Hold each region's mean arrival near the port registers' mean, and each
+# lane's registers within the in-lane skew target, per clock
+set region_limit [dict get {asap7 25 sg13g2 0.150} $kit]
+set all_port_pins [port_register_pins]
+foreach clock {clk_core clk_axi} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  set port_pins {}
+  foreach pin $all_port_pins {
+    if {[dict exists $clock_pins [get_full_name $pin]]} {
+      lappend port_pins $pin
+    }
+  }
+  lassign [summarize $port_pins] port_count port_low port_high port_mean
+  report_check "$clock port registers" [expr {$port_count > 0}] \
+    [format "%d registers, latency min %.*f max %.*f mean %.*f %s" \
+      $port_count $digits $port_low $digits $port_high $digits $port_mean $unit]
+  set by_region [dict create]
+  foreach pin [dict values $clock_pins] {
+    dict lappend by_region [region_of [get_cells -of_objects $pin]] $pin
+  }
+  foreach region [lsort [dict keys $by_region]] {
+    lassign [summarize [dict get $by_region $region]] count low high mean
+    set offset [expr {$mean - $port_mean}]
+    report_check "$clock region $region" [expr {$count > 0 && abs($offset) <= $region_limit}] \
+      [format "%d registers, latency min %.*f max %.*f mean %.*f, %+.*f %s from the port registers' mean, limit %s" \
+        $count $digits $low $digits $high $digits $mean $digits $offset $unit $region_limit]
+    if {[string match lane_* $region]} {
+      report_check "$clock skew in $region" [expr {$high - $low <= $limit}] \
+        [format "%.*f %s, limit %s" $digits [expr {$high - $low}] $unit $limit]
+    }
+  }
+}
+
 # Find the clock-path slew limit that the mode's constraints set, if any
 set slew_limit ""
 foreach file [list constraints/${level}_${mode}.sdc constraints/${level}.sdc] {
