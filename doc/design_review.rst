@@ -124,3 +124,69 @@ working. The last two rows came from a second reading of the plan.
        markers; a window opens at the first RE of a subframe, and after a
        core reset the intake discards through the first re_subframe_last.
      - bench run nbiot (case late_start), bench run reset_core
+
+Review of the closure changes
+-----------------------------
+
+The closure work changed the ASAP7 grid, the clock structure, the AXI read
+of the energies and the mapping script, so the changed plan was reviewed
+the same way. Each row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ASAP7 M8 straps 1.6 um wide run along the rails and cover three rails
+       of the other net each, so those rails' stacks to M9 cannot pass: 27
+       of 183 rails, 30% of the rows, lose one supply.
+     - high
+     - Each M8 strap lies over a rail of its own net and is narrow enough to
+       leave the other net's rails free.
+     - check_power_grid and static IR drop on the new grid (runs record
+       of the ASAP7 grid)
+   * - C2
+     - Single-cut stack pads miss the minimum area on M5 to M8, while a pad
+       filled across the strap overlap blocks vertical tracks under 14.8%
+       of the die, against 4.4 to 5% for the straps it replaces.
+     - high
+     - Each pad is stretched along its layer to the minimum area; narrow
+       lower straps stay only where a measurement shows that stacks cannot
+       serve.
+     - DRC and global-routing overflow on the new grid (runs record of the
+       ASAP7 grid)
+   * - C3
+     - The scan chain ends sit across the whole die, so the port registers
+       span every region, and a tree that meets the in-lane targets still
+       puts lane 1's chain ends 0.70 ns after the port registers' mean on
+       SG13G2, against a bound of 300 ps.
+     - high
+     - Each chain starts and ends in the west end next to the scan ports,
+       and every region's mean arrival is held within 25 ps (ASAP7) or
+       150 ps (SG13G2) of the port registers' mean.
+     - sign-off clocks check; check_clocks region rows
+   * - C4
+     - With the ENERGY read slot registered in the core domain, read data
+       leaves one AXI cycle later, so a read and a write accepted in the
+       same cycle could return the new value, against the stated order.
+     - high
+     - Only ENERGY reads are delayed, and no write reaches an energy within
+       that cycle; the core-reset error response is taken at the edge that
+       loads the data, and the slot register is clocked ungated.
+     - bench run axi (a read and a write accepted at the same edge on every
+       register class)
+   * - C5
+     - ABC's delay target is the whole period (1,017 ps and 5,425 ps), which
+       leaves nothing for clock-to-Q, setup, uncertainty, OCV and wire; an
+       area-recovering map at that target would stretch cones past the
+       period.
+     - medium
+     - The target comes from the logic budget (650 ps and 3,500 ps); the
+       area map is judged at placement against the delay map at the same
+       RC.
+     - area-mapping run record
