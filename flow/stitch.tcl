@@ -65,22 +65,15 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Set the serpentine's column width from the core area per flip-flop, so that a
-# column holds a few flip-flops side by side.
-set core [$block getCoreArea]
-set flop_count [expr {[llength [dict get $domains clk_core]] + [llength [dict get $domains clk_axi]]}]
-set column_width [expr {int(1.5 * sqrt(double([$core dx]) * [$core dy] / $flop_count))}]
-puts [format "Serpentine columns %.2f um wide over %d scan flip-flops" [expr {double($column_width) / $dbu}] $flop_count]
-
-# Order each domain west to east in columns, running north and south in turn.
+# Order items west to east in columns, running north and south in turn.
 # The sorts run from the last key to the first, because lsort is stable.
-proc serpentine_order {flops x_origin column_width} {
+proc serpentine_order {items x_origin column_width} {
   set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
+  foreach item $items {
+    lassign $item key x y
     set column [expr {($x - $x_origin) / $column_width}]
     set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $x $inst]
+    lappend keyed [list $column $along $x $key]
   }
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
@@ -88,34 +81,133 @@ proc serpentine_order {flops x_origin column_width} {
   return [lmap entry $keyed {lindex $entry 3}]
 }
 
-# Cut each domain into chains whose lengths differ by at most one
+# Order one clock group in columns set from its own area per flip-flop. A
+# gate's flip-flops lie among other groups', so columns as narrow as the
+# die's would cross the group many times.
+proc group_order {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - $x_min + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+  set width [expr {max(1, int(1.5 * sqrt($area / [llength $flops])))}]
+  return [serpentine_order $flops $x_min $width]
+}
+
+# Take the chain end nearest to a scan port off the list of free ends
+proc take_nearest_end {ends_name port} {
+  upvar $ends_name ends
+  set pin [$port getBBox]
+  set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best 0
+  set best_distance ""
+  foreach end $ends {
+    lassign $end inst x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $end
+      set best_distance $distance
+    }
+  }
+  set ends [lsearch -all -inline -not -exact $ends $best]
+  return $best
+}
+
+# Cut a group larger than any clock gate's bank, such as a lane's pipeline
+# or a domain's ungated flip-flops, into windows one chain's share of the
+# die wide. The tree splits such a group into leaf clusters by location, so
+# walking it whole would cross the die with no branch shared.
+set core [$block getCoreArea]
+set bank_limit 128
+set window_width [expr {[$core dx] / 16}]
+
+# Take each chain's ends from the westmost flip-flops next to the scan
+# ports, because they count among the port registers whose clock arrival
+# sign-off bounds. Order the rest by clock gate, so that neighbours share a
+# branch of the tree and need no hold buffers in shift. Each chain runs out
+# to its slice of the die and back.
+# Leave each synchronizer's first stage off the chain ends, because the
+# crossing check fails a chain that ends on it.
+set synchronizer_first {u_reset_*.u_retime.first*}
 set chain_plan {clk_core {0 15} clk_axi {15 1}}
 set chains {}
 dict for {domain plan} $chain_plan {
   lassign $plan first_chain count
-  set ordered [serpentine_order [dict get $domains $domain] [$core xMin] $column_width]
-  set total [llength $ordered]
+
+  # Pick two ends per chain from the west
+  set ends {}
+  set body {}
+  foreach flop [lsort -integer -index 1 [dict get $domains $domain]] {
+    set inst [lindex $flop 0]
+    if {[llength $ends] < 2 * $count && ![string match $synchronizer_first [$inst getName]]} {
+      lappend ends $flop
+    } else {
+      lappend body $flop
+    }
+  }
+  set reach [expr {[tcl::mathfunc::max {*}[lmap end $ends {lindex $end 1}]] - [$core xMin]}]
+  puts [format "%s: %d chain ends within %.2f um of the west edge" $domain [llength $ends] [expr {double($reach) / $dbu}]]
+
+  # Group the rest by the net on their clock pin
+  set groups [dict create]
+  foreach flop $body {
+    dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
+  foreach group [dict keys $groups] {
+    set members [dict get $groups $group]
+    if {[llength $members] <= $bank_limit} {
+      continue
+    }
+    dict unset groups $group
+    foreach flop $members {
+      dict lappend groups "$group [expr {([lindex $flop 1] - [$core xMin]) / $window_width}]" $flop
+    }
+  }
+
+  # Order the groups by centroid in columns a few groups wide, then each
+  # group's flip-flops
+  set centroids {}
+  dict for {group members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    lappend centroids [list $group $x $y]
+  }
+  set group_column_width [expr {int(1.5 * sqrt(double([$core dx]) * [$core dy] / [dict size $groups]))}]
+  set ordered {}
+  foreach group [serpentine_order $centroids [$core xMin] $group_column_width] {
+    lappend ordered {*}[group_order [dict get $groups $group]]
+  }
+  puts [format "%s: %d clock groups in columns %.2f um wide" $domain [dict size $groups] \
+    [expr {double($group_column_width) / $dbu}]]
+
+  # Cut the order into chains whose lengths differ by at most one, and
+  # close each chain with the free ends nearest to its ports
+  set total [llength [dict get $domains $domain]]
   set start 0
   for {set i 0} {$i < $count} {incr i} {
-    set length [expr {$total / $count + ($i < $total % $count ? 1 : 0)}]
-    dict set chains [expr {$first_chain + $i}] [list $domain [lrange $ordered $start [expr {$start + $length - 1}]]]
+    set index [expr {$first_chain + $i}]
+    set length [expr {$total / $count + ($i < $total % $count ? 1 : 0) - 2}]
+    set first [take_nearest_end ends [$block findBTerm "scan_in\[$index\]"]]
+    set last [take_nearest_end ends [$block findBTerm "scan_out\[$index\]"]]
+    set flops [concat [list [lindex $first 0]] [lrange $ordered $start [expr {$start + $length - 1}]] [list [lindex $last 0]]]
+    dict set chains $index [list $domain $flops]
     incr start $length
   }
 }
 
-# Keep each synchronizer's first stage off a chain end, because the crossing
-# check fails a chain that ends on it
-set synchronizer_first {u_reset_*.u_retime.first*}
-set moved 0
-dict for {index chain} $chains {
-  lassign $chain domain flops
-  if {[string match $synchronizer_first [[lindex $flops end] getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
-    dict set chains $index [list $domain $flops]
-    incr moved
+# Estimate a chain's scan wire from port to port
+proc scan_wire {block index flops} {
+  set points {}
+  foreach item [list [$block findBTerm "scan_in\[$index\]"] {*}$flops [$block findBTerm "scan_out\[$index\]"]] {
+    set box [$item getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
 }
-puts "Moved $moved synchronizer first stages off a chain end"
 
 # Find the buffer that passes a tie cell's constant to a port
 proc tied_port_buffer {net} {
@@ -139,6 +231,7 @@ proc tied_port_buffer {net} {
 }
 
 # Stitch each chain from its scan input port to its scan output port
+set total_wire 0
 dict for {index chain} $chains {
   lassign $chain domain flops
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -165,9 +258,15 @@ dict for {index chain} $chains {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts [format "Chain %2d  %-8s %5d flip-flops  first %s  last %s" $index $domain [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  set wire [scan_wire $block $index $flops]
+  incr total_wire $wire
+  puts [format "Chain %2d  %-8s %5d flip-flops  ends at %.1f and %.1f um  wire %.0f um  first %s  last %s" \
+    $index $domain [llength $flops] \
+    [expr {double([[[lindex $flops 0] getBBox] xMin] - [$core xMin]) / $dbu}] \
+    [expr {double([[[lindex $flops end] getBBox] xMin] - [$core xMin]) / $dbu}] \
+    [expr {double($wire) / $dbu}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
+puts [format "Scan wire estimate %.0f um over all chains" [expr {double($total_wire) / $dbu}]]
 
 # Write the chain list for the flush check
 set listing [open $out/5_stitch.chains w]
