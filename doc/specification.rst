@@ -404,10 +404,13 @@ one domain does to the other are given in the interface specification.
 Full scan covers every flip-flop except the four asynchronous-clear flip-flops
 of the two reset synchronizers, because ASAP7 has no scan flip-flop with an
 asynchronous clear. There are 16 chains, 15 on clk_core and one on clk_axi,
-each balanced within its domain, so no chain crosses clocks. ``scan_en`` opens
-every clock gate through its test enable, and ``scan_mode`` bypasses the reset
-synchronizers so that the resets are controlled from the ports. In the
-functional mode both are held at 0.
+each balanced within its domain, so no chain crosses clocks. Each chain
+starts and ends on its domain's westmost flip-flops, next to the scan ports,
+because those flip-flops are port registers. A chain takes one clock gate's
+flip-flops at a time, because neighbours on different gated branches need
+hold buffers in shift. ``scan_en`` opens every clock gate through its test
+enable, and ``scan_mode`` bypasses the reset synchronizers so that the resets
+are controlled from the ports. In the functional mode both are held at 0.
 
 Floorplan
 ---------

@@ -113,9 +113,9 @@ proc take_nearest_end {ends_name port} {
   return $best
 }
 
-# Cut a group larger than any clock gate's bank, such as a lane's pipeline
-# or a domain's ungated flip-flops, into windows one chain's share of the
-# die wide. The tree splits such a group into leaf clusters by location, so
+# Cut a group larger than any bank entry's, such as a lane's pipeline or a
+# domain's ungated flip-flops, into windows one chain's share of the die
+# wide. The tree splits such a group into leaf clusters by location, so
 # walking it whole would cross the die with no branch shared.
 set core [$block getCoreArea]
 set bank_limit 128

@@ -149,6 +149,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - order-asap7-1
+     - wus_asap7
+     - global routing, placement of full-asap7-2, stitch at cc59297
+     - +0.27 ps (global route parasitics)
+     - 0
+     - 14.6 ps slow, 6.0 ps fast
+     - 0
+     - not run
+     - 9,635 um2 (65%) after the tree
+     - scan_order.rst
+   * - order-sg13g2-1
+     - wus_sg13g2
+     - clock tree, placement of full-sg13g2-2, stitch at cc59297
+     - -0.509 ns (placement parasitics)
+     - -1.264 ns
+     - +121 ps slow, +18 ps fast
+     - not run
+     - not run
+     - 1,331,597 um2 (68%)
+     - scan_order.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
