@@ -161,13 +161,13 @@ overflow and DRC are not measured before the clock tree and routing.
      - scan_order.rst
    * - order-sg13g2-1
      - wus_sg13g2
-     - clock tree, placement of full-sg13g2-2, stitch at cc59297
-     - -0.509 ns (placement parasitics)
-     - -1.264 ns
-     - +121 ps slow, +18 ps fast
+     - global routing, placement of full-sg13g2-2, stitch at cc59297
+     - -0.060 ns (global route parasitics)
+     - -0.060 ns
+     - +170 ps slow, +33 ps fast
+     - 0
      - not run
-     - not run
-     - 1,331,597 um2 (68%)
+     - 1,331,597 um2 (68%) after the tree
      - scan_order.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check

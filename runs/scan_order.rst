@@ -201,41 +201,61 @@ on ASAP7 are about 12% of the 298 mm that the last full pass routed, and the
 each group in place of its serpentine was tried on the ASAP7 order and saved
 9% of the scan wire, which did not justify the longer script.
 
-The global routing stage (``flow/groute.tcl``) was run on both ASAP7
+The global routing stage (``flow/groute.tcl``) was run on all four
 clock-tree databases. The fewer hold buffers take back part of the scan
-wire, and neither run overflows:
+wire, and no run overflows:
 
-.. list-table:: wus_asap7, global routing
+.. list-table:: Global routing
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - wus_asap7 before
+     - wus_asap7 after
+     - wus_sg13g2 before
+     - wus_sg13g2 after
    * - routed nets
      - 67,795
      - 62,349
+     - 71,715
+     - 71,497
    * - global route wire length
      - 397,833 um
      - 428,275 um
+     - 5,254,992 um
+     - 5,695,228 um
    * - routing resource used
      - 22.29%
      - 24.69%
+     - 38.50%
+     - 42.57%
    * - overflow, congested cells
      - 0, 0
      - 0, 0
-   * - setup WNS before and after repair, slow
-     - -95.8 ps, +0.42 ps
-     - -109.4 ps, +0.27 ps
+     - 0, 0
+     - 0, 0
+   * - setup WNS before repair, slow
+     - -95.8 ps
+     - -109.4 ps
+     - -0.582 ns
+     - -0.586 ns
+   * - setup WNS and TNS after repair, slow
+     - +0.42 ps, 0
+     - +0.27 ps, 0
+     - -0.069 ns, -0.069 ns
+     - -0.060 ns, -0.060 ns
    * - hold WNS after repair, slow and fast
      - 11.0 ps, 6.0 ps
      - 14.6 ps, 6.0 ps
+     - 180 ps, 31 ps
+     - 170 ps, 33 ps
 
 The worst setup paths after the tree stage are not scan paths. On ASAP7 it
 is ``u_reset_axi.u_retime.q`` to ``irq``, whose launch arrived 21 ps later
 than before. On SG13G2 it is the intake's bank read into
 ``u_sequencer.issue_data``, which the order touches only through the scan
-net's load on the bank flip-flop's output. Each order was run once, so how
-much of either difference comes from the order was not established.
+net's load on the bank flip-flop's output. Both differences are gone after
+the global routing stage's repair, where the new order ends 0.15 ps lower on
+ASAP7 and 9 ps higher on SG13G2. Each order was run once.
 
 Flush
 -----
@@ -261,26 +281,48 @@ listing, so the new order needs no change there::
 Clock checks
 ------------
 
-``scripts/check_clocks.tcl`` was run on both ASAP7 clock-tree databases at
-both corners in both modes, as ``make check-clocks-only`` runs it. The
-functional mode passes every check before and after, with the crossing
-balance at -16.0 ps before and 1.9 ps after at the slow corner. In shift
-mode the crossing balance fails before at both corners (-49.3 ps slow,
--27.6 ps fast) and after at the slow corner only (-31.5 ps), against 25 ps.
-That balance is set by the tree stage's root buffers, not by the chain
-order.
+``scripts/check_clocks.tcl`` was run on all four clock-tree databases at
+both corners in both modes, as ``make check-clocks-only`` runs it. Only the
+crossing balance fails, against 25 ps on ASAP7 and 100 ps on SG13G2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing balance
+     - Before
+     - After
+   * - wus_asap7, slow, func
+     - -16.0 ps
+     - 1.9 ps
+   * - wus_asap7, slow, shift
+     - -49.3 ps, fails
+     - -31.5 ps, fails
+   * - wus_asap7, fast, func
+     - -14.9 ps
+     - 1.4 ps
+   * - wus_asap7, fast, shift
+     - -27.6 ps, fails
+     - -11.4 ps
+   * - wus_sg13g2, slow, func and shift
+     - -0.112 ns, fails
+     - -0.112 ns, fails
+   * - wus_sg13g2, fast, func and shift
+     - 0.021 ns
+     - 0.021 ns
+
+The other checks pass before and after. The balance is set by the tree
+stage's root buffers, not by the chain order.
 
 Not checked
 -----------
 
-* Detailed routing was not run on the new order, and global routing only on
-  ASAP7.
+* Detailed routing was not run on the new order.
 * The port-register figures are this record's own measurement with
   placement parasitics, not the sign-off command's, which was not run.
-* Shift-mode timing was not checked. The tree stage repairs hold with the
-  functional constraints, which time the scan inputs too (the worst hold
-  end point before repair was ``u_intake.bank_data[742]$_DFF_P_/SI``), but
-  the shift mode's own clocks were not timed.
+* Setup and hold were not timed in shift mode. The tree stage repairs hold
+  with the functional constraints, which time the scan inputs too (the
+  worst hold end point before repair was
+  ``u_intake.bank_data[742]$_DFF_P_/SI``), but not at the shift clocks.
 * The placed databases were copied from the last full pass, whose outline
   is older than the current one. A full ``make`` from synthesis on the
-  current outline was not run, and the clock checks were not run on SG13G2.
+  current outline was not run.
