@@ -169,6 +169,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - 1,161,697 um2 (59%)
      - area_mapping.rst
+   * - order-asap7-1
+     - wus_asap7
+     - global routing, placement of full-asap7-2, stitch at cc59297
+     - +0.27 ps (global route parasitics)
+     - 0
+     - 14.6 ps slow, 6.0 ps fast
+     - 0
+     - not run
+     - 9,635 um2 (65%) after the tree
+     - scan_order.rst
+   * - order-sg13g2-1
+     - wus_sg13g2
+     - global routing, placement of full-sg13g2-2, stitch at cc59297
+     - -0.060 ns (global route parasitics)
+     - -0.060 ns
+     - +170 ps slow, +33 ps fast
+     - 0
+     - not run
+     - 1,331,597 um2 (68%) after the tree
+     - scan_order.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
