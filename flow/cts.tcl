@@ -194,7 +194,7 @@ foreach round {placed legalized} {
   repair_timing -hold -hold_margin $hold_margin
   legalize $block {{100 20} {400 100}}
 }
-optimize_mirroring
+mirror_cells $block
 check_placement -verbose
 puts "Timing repaired in [expr {[clock seconds] - $start}] s"
 

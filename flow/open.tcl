@@ -134,6 +134,76 @@ proc legalize {block {windows {{100 20}}}} {
   }
 }
 
+# Mirror cells about their vertical axis where that shortens their nets, as
+# optimize_mirroring does. That command takes nets of equal length in the
+# order of their memory addresses, so two runs of one database mirrored
+# different cells. Here they are taken in the order of their ids.
+proc mirror_cells {block} {
+  # Measure each net's pin box, leaving out supplies and nets of over 100 pins
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length($net) [expr {[$box dx] + [$box dy]}]
+    set edges($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend nets [list $net $length($net)]
+  }
+
+  # Take the cells with a pin on the edge of a net's box, from the longest
+  # net down
+  set candidates {}
+  foreach entry [lsort -integer -decreasing -index 1 $nets] {
+    set net [lindex $entry 0]
+    lassign $edges($net) x_min y_min x_max y_max
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists seen($inst)] || ![$inst isCore] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x_min || $x == $x_max || $y == $y_min || $y == $y_max)} {
+        set seen($inst) 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  # Mirror each one, and flip it back where its nets get longer
+  array set mirror {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+  set mirrored 0
+  foreach inst $candidates {
+    set inst_nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [info exists length($net)]} {
+        lappend inst_nets $net
+      }
+    }
+    set before 0
+    foreach net $inst_nets {
+      incr before $length($net)
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient $mirror($orient)
+    set after 0
+    foreach net $inst_nets {
+      set box [$net getTermBBox]
+      set new_length($net) [expr {[$box dx] + [$box dy]}]
+      incr after $new_length($net)
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      array set length [array get new_length]
+      incr mirrored
+    }
+    array unset new_length
+  }
+  puts "Mirrored $mirrored of [llength $candidates] candidate cells"
+}
+
 # Count the markers of a router's report, which lacks the file when clean
 proc count_markers {file} {
   set markers 0

@@ -126,7 +126,7 @@ foreach round {placed legalized} {
   remove_buffer_chains $block
   legalize $block
 }
-optimize_mirroring
+mirror_cells $block
 check_placement -verbose
 
 # Connect the repair buffers to the supplies
