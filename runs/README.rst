@@ -149,6 +149,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - repeat-asap7-cts
+     - wus_asap7
+     - clock tree, twice from one database, flow c2cf6a1
+     - 0.042 ps
+     - 0 ps
+     - +9.7 ps SS, +3.9 ps FF
+     - not run
+     - not run
+     - 10,033 um2 (68%)
+     - repeatability.rst
+   * - repeat-sg13g2-cts
+     - wus_sg13g2
+     - clock tree, twice from one database, flow c2cf6a1
+     - -0.394 ns
+     - -1.395 ns
+     - +126 ps slow, +20 ps fast
+     - not run
+     - not run
+     - 1,335,103 um2 (69%)
+     - repeatability.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

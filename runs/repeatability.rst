@@ -1,0 +1,149 @@
+Repeatability of the flow stages
+================================
+
+Two runs of one commit on one input must write identical databases at every
+stage, so that a rerun reproduces a result and a change in a database is
+always caused by a change in the scripts. Each stage below was run twice
+with ``openroad`` directly, at four threads (eight for detailed routing),
+into two output folders, from a copy of the same input database. The flow
+was that of commit a8634c7, and the inputs were the databases of the last
+full pass.
+
+The two databases were first compared with ``cmp``. Where they differed, a
+short odb script listed each instance's name, master, location, orientation
+and placement status and each net's pins, and the two lists were compared.
+To find the first step that diverged, a scratch copy of ``flow/cts.tcl``
+wrote a database after each step: the tree, the clock net repair, the
+balance buffers, legalization, clock gate sizing, setup repair, hold repair
+and legalization in both rounds, and mirroring.
+
+Clock tree before the fix
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Run A against run B
+   * - wus_asap7
+     - every step up to the second round's legalization
+     - identical bytes
+   * - wus_asap7
+     - mirroring, and the stage's ``6_cts.odb``
+     - one cell differs, ``hold13146`` (BUFx2) is R0 in A and MY in B
+   * - wus_sg13g2
+     - every step and ``6_cts.odb``
+     - identical bytes
+
+The tool's lines of the two ASAP7 runs differ in the count alone::
+
+   A  [INFO DPL-0020] Mirrored 26855 instances
+   B  [INFO DPL-0020] Mirrored 26856 instances
+
+Both runs report the same wire length (247,176.9 um before, 240,914.2 um
+after) and the same timing report. A third run of ``optimize_mirroring``
+alone, in a fresh process on run A's database before mirroring, gave yet
+another result. It left ``u_lane_0.u_lane.u_rotator.cell_762`` in MX and
+``cell_770`` in MY, where both runs of the stage had R180 and R0. Twelve such
+fresh runs, four each with address space randomization, without it, and at
+one thread, all agreed with each other.
+
+Cause
+-----
+
+The ``optimize_mirroring`` command of the installed OpenROAD (26Q2) keeps
+its net boxes in a hash map keyed by the net's address, sorts them by wire
+length alone with an unstable sort, and then mirrors cells greedily in that
+order. Nets of equal length are therefore visited in an order that depends
+on where their records sit in memory. A fresh process that reads one
+database appears to place them alike each time, since only their relative
+addresses decide which share a hash bucket, so it repeats. In the flow, the
+earlier multithreaded steps (repair, parasitic estimation) most likely
+allocate memory in an order that varies from run to run, and the order of
+the ties changes with it. Where two candidates share a net,
+the greedy choice then differs. SG13G2 happened to repeat in this pair of
+runs but has the same exposure. Placement calls the same command.
+
+Fix
+---
+
+``optimize_mirroring`` was replaced in ``flow/place.tcl`` and
+``flow/cts.tcl`` by ``mirror_cells $block``, a proc in ``flow/open.tcl``.
+It applies the command's rule: candidates are the movable core cells with a
+pin on the edge of a net's pin box, taken from the longest net down, leaving
+out supply nets and nets of over 100 pins. Each candidate is mirrored about
+its vertical axis and flipped back where the sum of its nets' lengths grows.
+Nets of equal length are taken in the order of their ids. On run A's
+database before mirroring the two give the same result in figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wus_asap7, before mirroring
+     - ``optimize_mirroring``
+     - ``mirror_cells``
+   * - cells mirrored
+     - 26,855
+     - 26,855 of 66,382 candidates
+   * - wire length before, after
+     - 247,176.9 um, 240,914.2 um
+     - 247,176.9 um, 240,914.2 um
+   * - run time
+     - 1.5 s
+     - 15 s
+
+OpenROAD's later sources break the tie by net id in the same way, so the
+proc can be dropped for the command once the installed build has that
+change.
+
+Clock tree after the fix
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run A against run B
+     - Setup WNS, TNS, slow
+     - Hold WNS, fast
+     - Against the first pair
+   * - wus_asap7
+     - identical ``6_cts.odb`` and timing report
+     - 0.042 ps, 0 ps
+     - 3.874 ps
+     - same instances and nets as the first pair's run A
+   * - wus_sg13g2
+     - identical ``6_cts.odb`` and timing report
+     - -0.394 ns, -1.395 ns
+     - 0.020 ns
+     - same instances and nets as the first pair's runs
+
+Placement
+---------
+
+``flow/place.tcl`` was run twice on each level from a copy of the last full
+pass's ``3_pdn.odb``, with the fix in place. It was not run before the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run A against run B
+     - Cells mirrored
+     - Setup WNS, TNS, slow
+     - Cell area
+   * - wus_asap7
+     - identical ``4_place.odb`` and timing report
+     - 19,750 of 57,547 candidates
+     - 0.907 ps, 0 ps
+     - 8,904 um2 (60%)
+   * - wus_sg13g2
+     - identical ``4_place.odb`` and timing report
+     - 25,341 of 63,626 candidates
+     - -0.115 ns, -0.258 ns
+     - 1,194,788 um2 (61%)
+
+Global placement, timing-driven, and repair at four threads therefore
+repeat. On SG13G2 the proc mirrored as many cells as ``optimize_mirroring``
+did at placement in the last full pass (25,341).
