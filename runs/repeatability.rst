@@ -145,5 +145,8 @@ pass's ``3_pdn.odb``, with the fix in place. It was not run before the fix.
      - 1,194,788 um2 (61%)
 
 Global placement, timing-driven, and repair at four threads therefore
-repeat. On SG13G2 the proc mirrored as many cells as ``optimize_mirroring``
-did at placement in the last full pass (25,341).
+repeat. The SG13G2 placement of the last full pass was made from the same
+``3_pdn.odb`` with ``optimize_mirroring``, which also mirrored 25,341 cells.
+Against run A it differs in two orientations alone, those of
+``u_lane_0.u_lane.subframe_first[3]`` and ``[4]`` (R0 and R180 there, MY and
+MX here), which is a tie taken in the other order.
