@@ -3,11 +3,11 @@ Repeatability of the flow stages
 
 Two runs of one commit on one input must write identical databases at every
 stage, so that a rerun reproduces a result and a change in a database is
-always caused by a change in the scripts. Each stage below was run twice
-with ``openroad`` directly, at four threads (eight for detailed routing),
-into two output folders, from a copy of the same input database. The flow
-was that of commit a8634c7, and the inputs were the databases of the last
-full pass.
+always caused by a change in the scripts. The clock tree and placement
+stages were each run twice with ``openroad`` directly, at four threads, into
+two output folders, from a copy of the same input database. The flow was
+that of commit a8634c7 before the fix and c2cf6a1 after it, and the inputs
+were the databases of the last full pass.
 
 The two databases were first compared with ``cmp``. Where they differed, a
 short odb script listed each instance's name, master, location, orientation
