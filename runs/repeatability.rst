@@ -150,3 +150,32 @@ repeat. The SG13G2 placement of the last full pass was made from the same
 Against run A it differs in two orientations alone, those of
 ``u_lane_0.u_lane.subframe_first[3]`` and ``[4]`` (R0 and R180 there, MY and
 MX here), which is a tie taken in the other order.
+
+Detailed routing
+----------------
+
+``flow/route.tcl`` was run once on ASAP7, at eight threads, from a copy of
+the last full pass's ``7_groute.odb``, and compared with that pass's own
+``8_route.odb``. The script has changed since that pass only in where the
+marker count is kept, so the two are runs of one script at different
+machine loads (1,526 s and 2,245 s of routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Last full pass against this run
+     - Router violations left
+   * - wus_asap7
+     - identical ``8_route.odb``, and the same log apart from times and memory
+     - 0 in both
+
+Not run
+-------
+
+Detailed routing on SG13G2 was not repeated, because it takes too long to
+run twice. Synthesis, scan insertion, floorplan, power grid, scan
+stitching, fill and the final stage were not repeated either. Global
+routing had already repeated with identical bytes before this record.
+Placement was not run twice before the fix, so whether it repeated with
+``optimize_mirroring`` was not measured.
