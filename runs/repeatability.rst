@@ -156,9 +156,10 @@ Detailed routing
 
 ``flow/route.tcl`` was run once on ASAP7, at eight threads, from a copy of
 the last full pass's ``7_groute.odb``, and compared with that pass's own
-``8_route.odb``. The script has changed since that pass only in where the
-marker count is kept, so the two are runs of one script at different
-machine loads (1,526 s and 2,245 s of routing).
+``8_route.odb``. The scripts have changed since that pass only in where the
+marker count is kept and in the floorplan size, which routing does
+not read, so the two are runs of one script at different machine loads
+(1,526 s and 2,245 s of routing).
 
 .. list-table::
    :header-rows: 1
