@@ -3,11 +3,11 @@ Repeatability of the flow stages
 
 Two runs of one commit on one input must write identical databases at every
 stage, so that a rerun reproduces a result and a change in a database is
-always caused by a change in the scripts. Each stage below was run twice
-with ``openroad`` directly, at four threads (eight for detailed routing),
-into two output folders, from a copy of the same input database. The flow
-was that of commit a8634c7, and the inputs were the databases of the last
-full pass.
+always caused by a change in the scripts. The clock tree and placement
+stages were each run twice with ``openroad`` directly, at four threads, into
+two output folders, from a copy of the same input database. The flow was
+that of commit a8634c7 before the fix and c2cf6a1 after it, and the inputs
+were the databases of the last full pass.
 
 The two databases were first compared with ``cmp``. Where they differed, a
 short odb script listed each instance's name, master, location, orientation
@@ -145,5 +145,38 @@ pass's ``3_pdn.odb``, with the fix in place. It was not run before the fix.
      - 1,194,788 um2 (61%)
 
 Global placement, timing-driven, and repair at four threads therefore
-repeat. On SG13G2 the proc mirrored as many cells as ``optimize_mirroring``
-did at placement in the last full pass (25,341).
+repeat. The SG13G2 placement of the last full pass was made from the same
+``3_pdn.odb`` with ``optimize_mirroring``, which also mirrored 25,341 cells.
+Against run A it differs in two orientations alone, those of
+``u_lane_0.u_lane.subframe_first[3]`` and ``[4]`` (R0 and R180 there, MY and
+MX here), which is a tie taken in the other order.
+
+Detailed routing
+----------------
+
+``flow/route.tcl`` was run once on ASAP7, at eight threads, from a copy of
+the last full pass's ``7_groute.odb``, and compared with that pass's own
+``8_route.odb``. The scripts have changed since that pass only in where the
+marker count is kept and in the floorplan size, which routing does
+not read, so the two are runs of one script at different machine loads
+(1,526 s and 2,245 s of routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Last full pass against this run
+     - Router violations left
+   * - wus_asap7
+     - identical ``8_route.odb``, and the same log apart from times and memory
+     - 0 in both
+
+Not run
+-------
+
+Detailed routing on SG13G2 was not repeated, because it takes too long to
+run twice. Synthesis, scan insertion, floorplan, power grid, scan
+stitching, fill and the final stage were not repeated either. Global
+routing had already repeated with identical bytes before this record.
+Placement was not run twice before the fix, so whether it repeated with
+``optimize_mirroring`` was not measured.
