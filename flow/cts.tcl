@@ -16,10 +16,11 @@ read_sdc constraints/${level}_func.sdc
 # Set the wire models and routing layers
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_layer_adjustments
 set_dont_use $resizer_dont_use
 
 # Pick the tree's cells and wires by kit
-# ASAP7 clock wires are estimated on M5 (19 ohm/um), because the platform's
+# The tree builder estimates ASAP7 clock wires on M5 (19 ohm/um), because the platform's
 # clock default of 51 ohm/um would add buffers the routed tree does not need.
 # SG13G2 leaves are held to 8 sinks and the root to 150 um between buffers,
 # because Liberty's fanout limit of 8 binds the clock nets too. Its tree
@@ -72,8 +73,76 @@ clock_tree_synthesis {*}$tree_options -sink_clustering_enable -apply_ndr none
 # synchronizers in the west end from a cluster at the center, because their
 # clock pins would miss the clock-pin slew limit
 repair_clock_nets -max_wire_length $clock_wire_limit
+
+# Hang the registers of the west end, the reset synchronizers, on a branch
+# of their own from the clock port. The tree reaches them from a leaf in
+# the lanes, so they came out up to 0.7 ns late on SG13G2, and they are port
+# registers. The balance below then delays the new branch to the target.
+lassign $branch_buffer branch_cell branch_input branch_output
+set west_edge ""
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  if {$west_edge eq "" || [$box xMin] < $west_edge} {
+    set west_edge [$box xMin]
+  }
+}
+foreach clock {clk_core clk_axi} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set west_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    if {$x < $west_edge} {
+      lappend west_pins [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+  }
+  if {![llength $west_pins]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set old_nets {}
+  foreach iterm $west_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    lappend old_nets [$iterm getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${clock}_west_branch]
+  set net [odb::dbNet_create $block ${clock}_west_branch]
+  $net setSigType CLOCK
+  [$buffer findITerm $branch_input] connect $port_net
+  [$buffer findITerm $branch_output] connect $net
+  $buffer setLocation [expr {$x_sum / [llength $west_pins]}] [expr {$y_sum / [llength $west_pins]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $west_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # Remove the tree buffers that drove only these registers
+  foreach old_net [lsort -unique $old_nets] {
+    while {[llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set input_net ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      if {$input_net eq ""} {
+        break
+      }
+      set old_net $input_net
+    }
+  }
+  puts "Moved [llength $west_pins] west end registers of $clock to a branch of their own"
+}
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_routed
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
 
 # Balance each clock's registers to a common arrival by delaying the early
@@ -155,74 +224,6 @@ proc arrival_percentile {clock fraction} {
   return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
 }
 
-# Hang the registers of the west end, the reset synchronizers, on a branch
-# of their own from the clock port. The tree reaches them from a leaf in
-# the lanes, so they came out up to 0.7 ns late on SG13G2, and they are port
-# registers. The balance below then delays the new branch to the target.
-lassign $branch_buffer branch_cell branch_input branch_output
-set west_edge ""
-foreach group [$block getGroups] {
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  if {$west_edge eq "" || [$box xMin] < $west_edge} {
-    set west_edge [$box xMin]
-  }
-}
-foreach clock {clk_core clk_axi} {
-  set port_net [[$block findBTerm $clock] getNet]
-  set west_pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    if {$x < $west_edge} {
-      lappend west_pins [$inst findITerm [get_property $pin lib_pin_name]]
-    }
-  }
-  if {![llength $west_pins]} {
-    continue
-  }
-  set x_sum 0
-  set y_sum 0
-  set old_nets {}
-  foreach iterm $west_pins {
-    lassign [[$iterm getInst] getLocation] x y
-    incr x_sum $x
-    incr y_sum $y
-    lappend old_nets [$iterm getNet]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${clock}_west_branch]
-  set net [odb::dbNet_create $block ${clock}_west_branch]
-  $net setSigType CLOCK
-  [$buffer findITerm $branch_input] connect $port_net
-  [$buffer findITerm $branch_output] connect $net
-  $buffer setLocation [expr {$x_sum / [llength $west_pins]}] [expr {$y_sum / [llength $west_pins]}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $west_pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-
-  # Remove the tree buffers that drove only these registers
-  foreach old_net [lsort -unique $old_nets] {
-    while {[llength [$old_net getITerms]] == 1} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
-      set input_net ""
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input_net [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      if {$input_net eq ""} {
-        break
-      }
-      set old_net $input_net
-    }
-  }
-  puts "Moved [llength $west_pins] west end registers of $clock to a branch of their own"
-}
-estimate_parasitics -placement
-
 # Delay each early branch by as many buffers as its lead calls for, in
 # rounds, against a target fixed before the first round. The count is held
 # below the lead, because a buffer on a long branch delays more than a step.
@@ -232,14 +233,22 @@ foreach clock {clk_core clk_axi} {
 }
 set delayed 0
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
-  set inserted 0
+  set found [dict create]
   foreach clock {clk_core clk_axi} {
     set target [dict get $targets $clock]
     lassign [early_branches [[$block findBTerm $clock] getNet] $target $leaf_step] kind branches
     if {$kind eq "all"} {
       set branches {}
     }
-    set branches [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $branches]
+    dict set found $clock [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $branches]
+    puts [format "Balance round %d %s target %.3f, %d branches to delay" $round $clock $target [llength $branches]]
+  }
+
+  # Insert on placement estimates, because insert_buffer on global-route
+  # parasitics stopped OpenROAD with a floating point exception
+  estimate_parasitics -placement
+  set inserted 0
+  dict for {clock branches} $found {
     foreach branch $branches {
       lassign $branch net load_iterms lead
       set count [expr {max(1, int(0.5 * $lead / $leaf_step))}]
@@ -278,9 +287,8 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
       }
       incr inserted
     }
-    puts [format "Balance round %d %s target %.3f, %d branches delayed" $round $clock $target [llength $branches]]
   }
-  estimate_parasitics -placement
+  estimate_routed
   if {!$inserted} {
     break
   }
@@ -344,6 +352,7 @@ while 1 {
     set count [expr {max(1, int(abs($difference) / $step))}]
   }
   set clock [expr {$difference > 0 ? "clk_axi" : "clk_core"}]
+  estimate_parasitics -placement
   for {set i 0} {$i < $count} {incr i} {
     set root_net [[$block findBTerm $clock] getNet]
     set root_buffer [[lindex [$root_net getITerms] 0] getInst]
@@ -354,7 +363,7 @@ while 1 {
   }
   set last_difference [expr {abs($difference)}]
   set last_signed $difference
-  estimate_parasitics -placement
+  estimate_routed
 }
 puts "Added $added balance buffers"
 
@@ -362,7 +371,7 @@ puts "Added $added balance buffers"
 # flip-flop bank. SG13G2 failed within 100 um and 20 um on the intake's
 # symbol banks (DPL-0036).
 legalize $block {{100 20} {400 100}}
-estimate_parasitics -placement
+estimate_routed
 
 # Upsize each clock gate whose output slew misses the register clock-pin
 # limit, because a bank entry's gate drives its flip-flops without a leaf
@@ -393,7 +402,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Upsized $upsized clock gates"
-estimate_parasitics -placement
+estimate_routed
 
 # Read the constraints again, so that port budgets count from the tree's
 # mean arrival

@@ -16,19 +16,8 @@ read_sdc constraints/${level}_func.sdc
 set_wire_models
 
 # Set the routing layers and their capacity
-# On SG13G2, Metal2 and Metal3 keep most of their tracks free, because a
-# crowded Metal2 slows detailed routing far more than it eases global routing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-switch $kit {
-  asap7 {
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  }
-  sg13g2 {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
-  }
-}
+set_layer_adjustments
 
 # Route globally, keeping the result even where it overflows, so that the
 # overflow can be judged. Twenty rounds of rerouting bound the run time,

@@ -41,6 +41,30 @@ proc set_wire_models {} {
   }
 }
 
+# Keep part of each layer's tracks free in global routing. On SG13G2,
+# Metal2 and Metal3 keep most of their tracks free, because a crowded
+# Metal2 slows detailed routing far more than it eases global routing.
+proc set_layer_adjustments {} {
+  switch $::kit {
+    asap7 {
+      set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.25
+    }
+    sg13g2 {
+      set_global_routing_layer_adjustment Metal2 0.65
+      set_global_routing_layer_adjustment Metal3 0.5
+      set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    }
+  }
+}
+
+# Estimate parasitics from a fresh global route. The clock trees are
+# balanced on these, because placement estimates put the ASAP7 clock
+# arrivals 160 ps early against global routing and left 235 ps of skew.
+proc estimate_routed {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Fail on any cell whose supply pins are not on a supply net
 proc check_supplies {block} {
   set unconnected {}
