@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only groute signoff FORCE
+.PHONY: synth scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only check-grid check-grid-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -61,6 +61,12 @@ check-floorplan: $(OUT)/4_place.odb check-floorplan-only
 
 check-floorplan-only:
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# supply connectivity and static drop on the globally routed database
+check-grid: $(OUT)/7_groute.odb check-grid-only
+
+check-grid-only:
+	$(OPENROAD) scripts/check_grid.tcl
 
 # clock insertion, skew and balance at both corners in both modes
 check-clocks: $(OUT)/6_cts.odb check-clocks-only
@@ -109,7 +115,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/floorplan.digest
 	$(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl
 
 # power grid
-$(OUT)/pdn.digest: $(OUT)/2_floorplan.odb flow/pdn.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/pdn.digest: $(OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/$(KIT)_stacks.tcl) $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/3_pdn.odb: $(OUT)/pdn.digest

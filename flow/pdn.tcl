@@ -16,23 +16,17 @@ if {$kit eq "asap7"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-  # Straps on M5 and M6
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # Straps on M8 along the long axis and on M9 across it, and nothing on M3
+  # to M7, which carry signals. Each M8 strap is centered on a rail of its
+  # own net, 19 rails from the other net's strap, and at 0.32 um it leaves
+  # 0.09 um to the pads of the other net's stacks on the rails beside it.
+  # VSS and VDD straps alternate every 5.4 um on M9.
+  add_pdn_stripe -grid core -layer M8 -width 0.32 -spacing 4.81 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
-  # Straps on M8 along the long axis and on M9 across it. M6 and M8 both
-  # run east to west, so narrow M7 straps under the M9 straps join them.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-
-  # Connect the layers. The cut pitches keep the vias between M6 and M7 and
-  # between M8 and M9 as far apart as the deck wants.
+  # Connect the rails and the straps. The cut pitch keeps the vias between
+  # M8 and M9 as far apart as the deck wants.
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M6}
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-  add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
@@ -55,6 +49,10 @@ if {$kit eq "asap7"} {
   add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 }
 pdngen
+if {$kit eq "asap7"} {
+  source flow/asap7_stacks.tcl
+  add_rail_stacks $block
+}
 
 check_supplies $block
 check_power_grid -net VDD

@@ -120,6 +120,7 @@ make place LEVEL=wus_asap7           # synthesis, scan swap, floorplan, grid, pl
 make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed database
 make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
 make cts check-clocks LEVEL=wus_asap7 # clock trees and their check
+make check-grid LEVEL=wus_asap7     # supply connectivity and static drop after global routing
 make route final LEVEL=wus_asap7     # global and detailed routing, fill, final database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make signoff                         # both levels to GDS, the sign-off command and the own checks
