@@ -435,11 +435,23 @@ and scan on the west end.
 
 The RE broadcast thus travels at most half the die, and no bus crosses the die
 twice. Signals route on M1 to M7 (ASAP7) and Metal1 to Metal5 (SG13G2). The
-ASAP7 grid has M1 and M2 rails, M5 and M6 straps, M8 straps along the long axis
-and M9 straps across it, with the supply pins on M9. The SG13G2 grid has Metal1
-rails, Metal5 straps along the long axis and TopMetal1 straps across it, with
-the supply pins on TopMetal1 and nothing on TopMetal2, which is left to the
-chip. The static IR drop is at most 3% (ASAP7) and 2% (SG13G2) of the supply.
+ASAP7 grid has M1 and M2 rails, M8 straps along the long axis and M9 straps
+across it, with the supply pins on M9, and no straps on M3 to M7, which are
+left to signals. The M9 straps are 1.6 um wide, and a VSS and a VDD strap
+alternate every 5.4 um. The M8 straps are 0.32 um wide, each centered on a rail
+of its own net, with a VSS and a VDD strap 19 rows apart every 10.8 um. A rail
+is joined by a single-cut via stack wherever it passes under an M9 strap of its
+net, and under an M8 strap of its net where that strap crosses an M9 strap. An
+M8 strap leaves 0.09 um to the pads of the other net's stacks on the rails
+beside it, because a stack to M9 cannot pass through the other net's M8. Each
+pad of a stack is one track wide, lies on its layer's track and is stretched
+along the layer to the layer's minimum area: at least 40 nm long on M3, 84 nm
+on M4 and M5, 70 nm on M6 and M7 and 190 nm on M8. A stack thus takes one track
+of M3, M5 and M7 over that length, where a pad filled across the strap's width
+would take the whole width. The SG13G2 grid has Metal1 rails, Metal5 straps
+along the long axis and TopMetal1 straps across it, with the supply pins on
+TopMetal1 and nothing on TopMetal2, which is left to the chip. The static IR
+drop is at most 3% (ASAP7) and 2% (SG13G2) of the supply.
 
 Each region is a placement fence sized by the padded cell area of its units,
 so every fence starts at the same density. The center is split into two
