@@ -438,9 +438,11 @@ twice. Signals route on M1 to M7 (ASAP7) and Metal1 to Metal5 (SG13G2). The
 ASAP7 grid has M1 and M2 rails, M8 straps along the long axis and M9 straps
 across it, with the supply pins on M9, and no straps on M3 to M7, which are
 left to signals. The M9 straps are 1.6 um wide, and a VSS and a VDD strap
-alternate every 5.4 um. The M8 straps are 0.32 um wide, each centered on a rail
-of its own net, with a VSS and a VDD strap 19 rows apart every 10.8 um. A rail
-is joined by a single-cut via stack wherever it passes under an M9 strap of its
+alternate every 2.7 um, because at 5.4 um the single-cut stacks left a worst
+static drop 43% above that of the M5 and M6 straps they replace, and at 2.7 um
+28% below it. The M8 straps are 0.32 um wide, each centered on a rail of its
+own net, with a VSS and a VDD strap 19 rows apart every 10.8 um. A rail is
+joined by a single-cut via stack wherever it passes under an M9 strap of its
 net, and under an M8 strap of its net where that strap crosses an M9 strap. An
 M8 strap leaves 0.09 um to the pads of the other net's stacks on the rails
 beside it, because a stack to M9 cannot pass through the other net's M8. Each

@@ -22,7 +22,7 @@ if {$kit eq "asap7"} {
   # 0.09 um to the pads of the other net's stacks on the rails beside it.
   # VSS and VDD straps alternate every 2.7 um on M9. At 5.4 um the stacks'
   # worst static drop was 43% above that of the M5 and M6 straps they
-  # replace, and at 2.7 um it is 26% below.
+  # replace, and at 2.7 um it is 28% below.
   add_pdn_stripe -grid core -layer M8 -width 0.32 -spacing 4.81 -pitch 10.8 -offset 2.7
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 

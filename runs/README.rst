@@ -149,6 +149,36 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - grid-asap7-base
+     - wus_asap7
+     - global route, a8634c7
+     - +1.8 ps
+     - 0
+     - +5.6 ps fast
+     - 0
+     - not run
+     - not recorded
+     - asap7_grid.rst
+   * - grid-asap7-1
+     - wus_asap7
+     - GDS and sign-off drc, ffed7f1
+     - +0.8 ps (global route)
+     - 0
+     - +6.0 ps fast
+     - 0
+     - 0 router, 0 deck
+     - not recorded
+     - asap7_grid.rst
+   * - grid-asap7-2
+     - wus_asap7
+     - global route, b633568
+     - +1.2 ps
+     - 0
+     - +6.0 ps fast
+     - 0
+     - not run
+     - not recorded
+     - asap7_grid.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
