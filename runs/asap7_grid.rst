@@ -241,12 +241,17 @@ are at least 0.22 um apart.
 Not checked
 -----------
 
-- The sign-off's ir check, which needs the final netlist's workload power,
-  did not run on the new grid. The drop at the workload is estimated above
-  from the old grid's ratio.
-- The router's own checker (``drt::check_drc``) ran clean on the old grid's
-  global-route database with no signal wires, but ran out of memory on the
-  new grid's and was not repeated.
+- The sign-off's grid and ir checks, which read the final database and the
+  workload's power, did not run on the new grid. The drop at the workload is
+  estimated above from the old grid's ratio.
+- grid-asap7-2, the committed grid, was not routed in detail and not checked
+  by the sign-off's drc. Its stacks are grid-asap7-1's at twice the count,
+  and the deck ran on its grid alone in three windows.
+- A bare ``drt::check_drc`` ran clean on the old grid's global-route
+  database, but ran out of memory on grid-asap7-1's and was not repeated; the
+  detailed router's own count on grid-asap7-1 stands in for it.
+- Whether pdngen's ``add_pdn_connect`` options (``-max_rows``,
+  ``-max_columns``, ``-fixed_vias``) could build the stacks was not tried.
 - Current density in the single cuts was not judged; the technology LEF
   gives no limit.
 - Timing differs between the runs by placement noise as much as by the
