@@ -164,11 +164,21 @@ $(OUT)/route.digest: $(OUT)/7_groute.odb flow/route.tcl $(STAGE_TOOLS) FORCE
 $(OUT)/8_route.odb: $(OUT)/route.digest
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
+# repair on extracted parasitics after routing
+.PHONY: eco
+eco: $(OUT)/8_eco.odb
+
+$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/8_eco.odb: $(OUT)/eco.digest
+	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+
 # fill
 .PHONY: fill
 fill: $(OUT)/9_fill.odb
 
-$(OUT)/fill.digest: $(OUT)/8_route.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/fill.digest: $(OUT)/8_eco.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/9_fill.odb: $(OUT)/fill.digest

@@ -77,3 +77,8 @@ set resizer_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* DFFA
 # cells that check_vt_mix holds. Earlier stages keep to RVT and LVT.
 set closure_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFASRHQN*}
 set hold_margin 6
+
+# extraction, as at sign-off
+set extraction_rules $platform/rcx_patterns.rules
+set cut_resistance {V0 0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set wire_cap_scale {slow 1.0 fast 1.0}

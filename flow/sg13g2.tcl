@@ -60,3 +60,9 @@ set resizer_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # timing closure
 set closure_dont_use $resizer_dont_use
 set hold_margin 0.03
+
+# extraction, as at sign-off
+# Sign-off scales the extracted capacitance by corner, so the flow does too.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
+set wire_cap_scale {slow 1.12 fast 0.88}

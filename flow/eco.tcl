@@ -1,0 +1,235 @@
+# Post-route ECO
+
+source flow/open.tcl
+
+# Load the fast corner beside the slow one for hold
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+read_db $out/8_route.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set ::clock_tree_built 1
+source $rc_settings
+
+# Take sign-off's via resistances for extraction, and keep the database's
+# own values to put back before it is written
+set lef_resistance {}
+dict for {layer ohms} $cut_resistance {
+  set cut [$tech findLayer $layer]
+  dict set lef_resistance $layer [$cut getResistance]
+  $cut setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# Copy a SPEF with its capacitance unit scaled
+proc scale_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$found} {
+    error "$source has no C_UNIT line"
+  }
+}
+
+# Extract as sign-off does, and annotate each scene with its own copy, whose
+# capacitance is scaled as sign-off scales it at that corner. The SDC is
+# read again after the parasitics, because its port delays count from the
+# mean clock arrival, which the parasitics move.
+proc extract {name} {
+  set start [clock seconds]
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::out/eco_$name.spef
+  dict for {scene scale} $::wire_cap_scale {
+    scale_spef $::out/eco_$name.spef $::out/eco_${name}_$scene.spef $scale
+    read_spef -corner $scene $::out/eco_${name}_$scene.spef
+  }
+  read_sdc constraints/${::level}_func.sdc
+  puts "Extraction $name took [expr {[clock seconds] - $start}] s"
+}
+
+# Measure slack, slew and capacitance on the annotated parasitics
+proc measure {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup [sta::worst_slack_scene $slow max] \
+    hold_slow [sta::worst_slack_scene $slow min] \
+    hold_fast [sta::worst_slack_scene $fast min] \
+    slew [sta::max_slew_violation_count] \
+    slew_slack [sta::max_slew_check_slack] \
+    cap [sta::max_capacitance_violation_count] \
+    cap_slack [sta::max_capacitance_check_slack]]
+}
+
+proc is_clean {figures} {
+  dict with figures {
+    return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $cap == 0}]
+  }
+}
+
+proc eco_summary {title figures} {
+  set lines [list [slack_summary $title]]
+  dict with figures {
+    lappend lines "  max slew violations $slew, worst slack [format %.4g $slew_slack]"
+    lappend lines "  max capacitance violations $cap, worst slack [format %.4g $cap_slack]"
+  }
+  return [join $lines "\n"]
+}
+
+# List each net's pins with their cells' masters and places, so that a net
+# whose pins changed or moved shows as a changed list
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Report before the repair
+extract before
+set figures [measure]
+set summaries [list [eco_summary "Timing on extracted parasitics, before the ECO" $figures]]
+puts [lindex $summaries end]
+
+# Repair on the extracted parasitics, legalize, and route the changed nets
+# again. A second round repairs what the new routes moved.
+set_dont_use $closure_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set end_iteration [dict get {asap7 8 sg13g2 20} $kit]
+set violations 0
+for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
+  set start [clock seconds]
+
+  # Keep each cell's master and place, and each net's pins
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before {}
+  foreach net [signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  # Repair slew, capacitance, setup and hold
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Legalize with every unchanged cell locked, so that only new and resized
+  # cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "Locked [llength $locked] of [llength [$block getInsts]] cells"
+  legalize $block {{100 20} {400 100}}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Remove the wires of each net whose pins changed or moved, and route
+  # those nets globally
+  set changed 0
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "Round $round: $changed nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  # Route in detail, at the router's own thread count
+  set_thread_count $::env(ROUTE_THREADS)
+  file delete $out/eco_drc.rpt
+  detailed_route -output_drc $out/eco_drc.rpt \
+    -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
+  set violations [count_markers $out/eco_drc.rpt]
+  puts "Router violations left: $violations"
+  global_connect
+  check_supplies $block
+
+  # Repair the antennas of the new routes on SG13G2, as at routing
+  if {$kit eq "sg13g2"} {
+    for {set antenna_round 1} {$antenna_round <= 2} {incr antenna_round} {
+      set fences [lift_fences $block]
+      set repaired [repair_antennas sg13g2_antennanp -iterations 3]
+      restore_fences $block $fences
+      if {!$repaired} {
+        break
+      }
+      global_connect
+      check_supplies $block
+      detailed_route -output_drc $out/eco_drc.rpt \
+        -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
+      set violations [count_markers $out/eco_drc.rpt]
+      puts "Antenna round $antenna_round: router violations left: $violations"
+    }
+  }
+  set_thread_count $::env(THREADS)
+  puts "Round $round took [expr {[clock seconds] - $start}] s"
+
+  # Report after the round
+  extract round$round
+  set figures [measure]
+  lappend summaries "[eco_summary "Timing on extracted parasitics, after round $round" $figures]\n  nets routed again $changed\n  router violations $violations"
+  puts [lindex $summaries end]
+}
+check_antennas -report_file $out/eco_antennas.rpt
+
+# Write the reports
+set report [open $out/eco_timing.rpt w]
+puts $report "[join $summaries "\n\n"]\n"
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/eco_timing.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 >> $out/eco_timing.rpt
+
+# Put back the database's via resistances
+dict for {layer ohms} $lef_resistance {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+write_db $out/8_eco.odb

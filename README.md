@@ -120,7 +120,8 @@ make place LEVEL=wus_asap7           # synthesis, scan swap, floorplan, grid, pl
 make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed database
 make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
 make cts check-clocks LEVEL=wus_asap7 # clock trees and their check
-make route final LEVEL=wus_asap7     # global and detailed routing, fill, final database
+make route final LEVEL=wus_asap7     # global and detailed routing, ECO, fill, final database
+make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make signoff                         # both levels to GDS, the sign-off command and the own checks
 python3 model/gen_cases.py --check   # the committed cases match the model
