@@ -11,19 +11,8 @@ define_scene fast -mode default -liberty $fast_libs
 
 read_db $out/8_route.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set ::clock_tree_built 1
 source $rc_settings
-
-# Take sign-off's via resistances for extraction, and keep the database's
-# own values to put back before it is written
-set lef_resistance {}
-dict for {layer ohms} $cut_resistance {
-  set cut [$tech findLayer $layer]
-  dict set lef_resistance $layer [$cut getResistance]
-  $cut setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
 
 # Copy a SPEF with its capacitance unit scaled
 proc scale_spef {source target scale} {
@@ -46,16 +35,24 @@ proc scale_spef {source target scale} {
   }
 }
 
-# Extract as sign-off does, and annotate each scene with its own copy, whose
-# capacitance is scaled as sign-off scales it at that corner. The SDC is
-# read again after the parasitics, because its port delays count from the
-# mean clock arrival, which the parasitics move.
-proc extract {name} {
+# Extract as sign-off does, from a database written for it, in a session of
+# its own. Extraction in this session would rewrite the routed wires, and the
+# first trial's detailed routing then met about a million violations. Each
+# scene is annotated with its own copy of the SPEF, whose capacitance is
+# scaled as sign-off scales it at that corner. The SDC is read again after
+# the parasitics, because its port delays count from the mean clock
+# arrival, which the parasitics move.
+proc extract {name database} {
   set start [clock seconds]
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::out/eco_$name.spef
+  set spef $::out/eco_$name.spef
+  file delete $spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -log $::out/eco_extract_$name.log flow/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "extraction $name wrote no SPEF"
+  }
   dict for {scene scale} $::wire_cap_scale {
-    scale_spef $::out/eco_$name.spef $::out/eco_${name}_$scene.spef $scale
+    scale_spef $spef $::out/eco_${name}_$scene.spef $scale
     read_spef -corner $scene $::out/eco_${name}_$scene.spef
   }
   read_sdc constraints/${::level}_func.sdc
@@ -116,8 +113,34 @@ proc signal_nets {block} {
   return $nets
 }
 
+# Route in detail. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the repair did not touch, as the first ASAP7
+# trial did on a flip-flop's SE pin. Every signal wire is then removed and
+# the nets are routed again from their guides.
+proc route_in_detail {block report end_iteration} {
+  file delete $report
+  set options [list -output_drc $report -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1]
+  if {![catch {detailed_route {*}$options} failure]} {
+    return
+  }
+  if {![string match *DRT-1231* $failure]} {
+    error $failure
+  }
+  set removed 0
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "Detailed routing stopped on DRT-1231: removed the wires of $removed nets to route them again"
+  file delete $report
+  detailed_route {*}$options
+}
+
 # Report before the repair
-extract before
+extract before $out/8_route.odb
 set figures [measure]
 set summaries [list [eco_summary "Timing on extracted parasitics, before the ECO" $figures]]
 puts [lindex $summaries end]
@@ -182,9 +205,7 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
 
   # Route in detail, at the router's own thread count
   set_thread_count $::env(ROUTE_THREADS)
-  file delete $out/eco_drc.rpt
-  detailed_route -output_drc $out/eco_drc.rpt \
-    -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
+  route_in_detail $block $out/eco_drc.rpt $end_iteration
   set violations [count_markers $out/eco_drc.rpt]
   puts "Router violations left: $violations"
   global_connect
@@ -201,8 +222,7 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
       }
       global_connect
       check_supplies $block
-      detailed_route -output_drc $out/eco_drc.rpt \
-        -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1
+      route_in_detail $block $out/eco_drc.rpt $end_iteration
       set violations [count_markers $out/eco_drc.rpt]
       puts "Antenna round $antenna_round: router violations left: $violations"
     }
@@ -211,7 +231,8 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   puts "Round $round took [expr {[clock seconds] - $start}] s"
 
   # Report after the round
-  extract round$round
+  write_db $out/eco_round$round.odb
+  extract round$round $out/eco_round$round.odb
   set figures [measure]
   lappend summaries "[eco_summary "Timing on extracted parasitics, after round $round" $figures]\n  nets routed again $changed\n  router violations $violations"
   puts [lindex $summaries end]
@@ -226,10 +247,5 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 3 >> $out/eco_timing.rpt
-
-# Put back the database's via resistances
-dict for {layer ohms} $lef_resistance {
-  [$tech findLayer $layer] setResistance $ohms
-}
 
 write_db $out/8_eco.odb
