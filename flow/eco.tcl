@@ -214,6 +214,11 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   # Repair the antennas of the new routes on SG13G2, as at routing
   if {$kit eq "sg13g2"} {
     for {set antenna_round 1} {$antenna_round <= 2} {incr antenna_round} {
+      # Stop on a clean check, because repair_antennas reports a repair
+      # even when it finds no violation
+      if {[check_antennas] == 0} {
+        break
+      }
       set fences [lift_fences $block]
       set repaired [repair_antennas sg13g2_antennanp -iterations 3]
       restore_fences $block $fences

@@ -149,6 +149,16 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - eco-sg13g2-1
+     - wus_sg13g2
+     - ECO round 1 on the routed database of full-sg13g2-2, sign-off timing group
+     - -0.817 ns (sign-off, slow)
+     - -4.05 ns
+     - -67 ps slow, -98 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
