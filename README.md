@@ -37,8 +37,9 @@ flow and update the records.
 Open:
 - Setup at the slow corner: -31.2 ps on 9 ASAP7 endpoints and -0.714 ns on
   113 SG13G2 endpoints. The flow repairs on nominal wire capacitance, and
-  the sign-off slow corner takes it times 1.12. No repair runs after
-  detailed routing yet.
+  the sign-off slow corner takes it times 1.12. The ECO stage
+  repairs on extracted parasitics after detailed routing, and has not been
+  through `make signoff` yet (runs/eco_stage.rst).
 - Hold: -1.7 ps at SS and -2.3 ps at FF on ASAP7, -16.0 ps at fast on
   SG13G2, all on scan paths.
 - Port register skew: 52.0 ps against 50.9 ps on ASAP7, 683 ps against
