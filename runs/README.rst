@@ -159,6 +159,16 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, deck not run
      - not measured
      - eco_stage.rst
+   * - eco-sg13g2-2
+     - wus_sg13g2
+     - ECO round 2 of the same run, stage report only
+     - -1.194 ns (stage, slow)
+     - -33.06 ns
+     - +145 ps slow, +31 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

@@ -111,6 +111,21 @@ repair did not see. Setup repair only resized cells (136 up, 42 pin swaps):
 buffering failed on the routed nets (RSZ-0075), and the repair's own
 estimate ended at -0.254 ns.
 
+The second round then resized 16 cells and swapped 32 pins (its estimate
+ended at -0.486 ns), added 2 hold buffers and routed 110 nets again. Its
+report::
+
+   Timing on extracted parasitics, after round 2
+     setup slow WNS -1.194 TNS -33.058
+     hold slow WNS 0.145 TNS 0.000
+     hold fast WNS 0.031 TNS 0.000
+     max slew violations 0, worst slack 0.05101
+     max capacitance violations 1, worst slack -0.005279
+
+Hold is clean, but setup came out 0.38 ns worse than after the first round
+and 0.48 ns worse than before the ECO. The cause has not been found yet.
+Sign-off was not run on the second round's database.
+
 .. list-table:: wus_asap7, the stage's figures against sign-off's before the repair (period 1017 ps)
    :header-rows: 1
 
@@ -148,9 +163,12 @@ What is still open
 - ASAP7 has no routed ECO result. The stage must route every net again
   there (about 25 minutes alone on the machine), and it was not run to its
   end. Its DRT-1231 fallback has run only as far as the first pass.
-- SG13G2 still misses setup (-0.817 ns after round 1) and, after the
-  reroute, hold at all corners on two scan paths in lane 1's combiner. The
-  stage's second round was running when this record was written.
+- SG13G2 setup got worse over the two rounds (-0.714, -0.817, -1.194 ns)
+  while TNS first fell and then rose, so the stage as committed writes a
+  database that is worse in setup than its input. Each round's own
+  estimate improved setup, and the extracted routes then lost it. Until
+  the cause is found, the stage should keep the best round's database, or
+  the flow should not rely on it for setup.
 - The stage repairs in functional mode only, at slow and fast. Shift mode
   and the typical corner were read only by sign-off.
 - The stage's antenna loop now stops on a clean check; the SG13G2 run above
