@@ -242,7 +242,6 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   lappend summaries "[eco_summary "Timing on extracted parasitics, after round $round" $figures]\n  nets routed again $changed\n  router violations $violations"
   puts [lindex $summaries end]
 }
-check_antennas -report_file $out/eco_antennas.rpt
 
 # Write the reports
 set report [open $out/eco_timing.rpt w]

@@ -125,6 +125,11 @@ report::
 Hold is clean, but setup came out 0.38 ns worse than after the first round
 and 0.48 ns worse than before the ECO. The cause has not been found yet.
 Sign-off was not run on the second round's database.
+The run then stopped at the stage's closing antenna report (STA-0564,
+positional arguments, on ``check_antennas -report_file``), so it wrote
+neither ``eco_timing.rpt`` nor ``8_eco.odb``. The figures above are from its
+log, and that report line is gone from the stage. The stage as committed has
+not run end to end on either level.
 
 .. list-table:: wus_asap7, the stage's figures against sign-off's before the repair (period 1017 ps)
    :header-rows: 1
