@@ -161,8 +161,8 @@ overflow and DRC are not measured before the clock tree and routing.
      - eco_stage.rst
    * - eco-sg13g2-2
      - wus_sg13g2
-     - ECO round 2 of the same run, stage report only
-     - -1.194 ns (stage, slow)
+     - ECO round 2 of the same run, sign-off timing group
+     - -1.194 ns (sign-off, slow)
      - -33.06 ns
      - +145 ps slow, +31 ps fast
      - not run
