@@ -124,12 +124,14 @@ report::
 
 Hold is clean, but setup came out 0.38 ns worse than after the first round
 and 0.48 ns worse than before the ECO. The cause has not been found yet.
+
 Sign-off's timing group on the second round's database (taken through
 fill and final) agrees again: setup -1.1942 ns at slow on 42 endpoints,
 hold +0.1446 ns at slow and +0.0313 ns at fast, the worst slew pin
 u_regs.cell_852/A2 at +0.0510 ns, and one pin at 305.3 fF::
 
    fail setup/func/slow_1p08V_125C: -1.1942 ns (at least 0), u_axi_slave.read_address[3]$_DFFE_PP_/Q to u_lane_0.u_lane.u_combiner.read_energy[6]$_SDFF_PN0_/D; 42 of 23165 endpoints miss
+
 The stage's run had stopped at its closing antenna report (STA-0564,
 positional arguments, on ``check_antennas -report_file``), so it wrote
 neither ``eco_timing.rpt`` nor ``8_eco.odb``, and sign-off read the
