@@ -175,6 +175,18 @@ $(OUT)/route.digest: $(OUT)/7_groute.odb flow/route.tcl $(STAGE_TOOLS) FORCE
 $(OUT)/8_route.odb: $(OUT)/route.digest
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
+# repair on extracted parasitics after routing. Fill still reads the routed
+# database, because the stage's rerouting has lost SG13G2 setup so far
+# (runs/eco_stage.rst).
+.PHONY: eco
+eco: $(OUT)/8_eco.odb
+
+$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl $(SDC) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/8_eco.odb: $(OUT)/eco.digest
+	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+
 # fill
 .PHONY: fill
 fill: $(OUT)/9_fill.odb

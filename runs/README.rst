@@ -239,6 +239,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - not recorded
      - asap7_grid.rst
+   * - eco-sg13g2-1
+     - wus_sg13g2
+     - ECO round 1 on the routed database of full-sg13g2-2, sign-off timing group
+     - -0.817 ns (sign-off, slow)
+     - -4.05 ns
+     - -67 ps slow, -98 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
+   * - eco-sg13g2-2
+     - wus_sg13g2
+     - ECO round 2 of the same run, sign-off timing group
+     - -1.194 ns (sign-off, slow)
+     - -33.06 ns
+     - +145 ps slow, +31 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

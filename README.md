@@ -37,8 +37,9 @@ flow and update the records.
 Open:
 - Setup at the slow corner: -31.2 ps on 9 ASAP7 endpoints and -0.714 ns on
   113 SG13G2 endpoints. The flow repairs on nominal wire capacitance, and
-  the sign-off slow corner takes it times 1.12. No repair runs after
-  detailed routing yet.
+  the sign-off slow corner takes it times 1.12. The ECO stage
+  repairs on extracted parasitics after detailed routing, and has not been
+  through `make signoff` yet (runs/eco_stage.rst).
 - Hold: -1.7 ps at SS and -2.3 ps at FF on ASAP7, -16.0 ps at fast on
   SG13G2, all on scan paths.
 - Port register skew: 52.0 ps against 50.9 ps on ASAP7, 683 ps against
@@ -123,6 +124,7 @@ make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
 make cts check-clocks LEVEL=wus_asap7 # clock trees and their check
 make check-grid LEVEL=wus_asap7     # supply connectivity and static drop after global routing
 make route final LEVEL=wus_asap7     # global and detailed routing, fill, final database
+make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing, outside the chain for now
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make signoff                         # both levels to GDS, the sign-off command and the own checks
 python3 model/gen_cases.py --check   # the committed cases match the model
