@@ -9,7 +9,8 @@ endpoints (where sign-off also takes the extracted capacitance times 1.12),
 a few picoseconds of hold, and slew and capacitance on a few dozen pins.
 
 The new stage ``make eco`` (``flow/eco.tcl``) runs between detailed routing
-and fill, and fill now reads its database ``8_eco.odb``. It extracts the
+and fill, and writes ``8_eco.odb``. Fill still reads the routed database,
+because the stage has not yet kept setup on SG13G2 (below). It extracts the
 routed database as the sign-off command does (the same rules, via
 resistances and process corner, in an OpenROAD session of its own), and
 writes one copy of the SPEF for each scene with ``*C_UNIT`` scaled by the
