@@ -74,6 +74,26 @@ clock_tree_synthesis {*}$tree_options -sink_clustering_enable -apply_ndr none
 # clock pins would miss the clock-pin slew limit
 repair_clock_nets -max_wire_length $clock_wire_limit
 
+# The driver of a clock net and its input net where the driver is a buffer
+# or an inverter, else nothing, so that registers behind a clock gate stay
+proc single_input_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inputs {}
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    if {[llength $inputs] == 1} {
+      return [list [$iterm getInst] [lindex $inputs 0]]
+    }
+  }
+  return {}
+}
+
 # Hang the registers of the west end, the reset synchronizers, on a branch
 # of their own from the clock port. The tree reaches them from a leaf in
 # the lanes, so they came out up to 0.7 ns late on SG13G2, and they are port
@@ -92,8 +112,9 @@ foreach clock {clk_core clk_axi} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    if {$x < $west_edge} {
-      lappend west_pins [$inst findITerm [get_property $pin lib_pin_name]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$x < $west_edge && [llength [single_input_driver [$iterm getNet]]]} {
+      lappend west_pins $iterm
     }
   }
   if {![llength $west_pins]} {
@@ -122,19 +143,14 @@ foreach clock {clk_core clk_axi} {
 
   # Remove the tree buffers that drove only these registers
   foreach old_net [lsort -unique $old_nets] {
-    while {[llength [$old_net getITerms]] == 1} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
-      set input_net ""
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input_net [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      if {$input_net eq ""} {
+    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+      set found [single_input_driver $old_net]
+      if {![llength $found]} {
         break
       }
+      lassign $found driver input_net
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
       set old_net $input_net
     }
   }
@@ -409,34 +425,24 @@ estimate_routed
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 
-# Report timing before repair
-estimate_parasitics -placement
-set before [slack_summary "Timing after the tree, before repair"]
-puts $before
-
-# Repair setup, then hold with a margin, and legalize. A second round
-# repairs what legalization moved.
-set start [clock seconds]
-foreach round {placed legalized} {
-  estimate_parasitics -placement
-  repair_timing -setup -repair_tns 10
-  repair_timing -hold -hold_margin $hold_margin
-  legalize $block {{100 20} {400 100}}
-}
+# Leave timing repair to global routing, which repairs on the parasitics
+# that the tree was balanced on. On placement estimates the balanced ASAP7
+# tree read -228 ps of hold, and repairing that here would add buffers for
+# misses that global routing does not see.
+legalize $block {{100 20} {400 100}}
 mirror_cells $block
 check_placement -verbose
-puts "Timing repaired in [expr {[clock seconds] - $start}] s"
 
 # Connect the new cells to the supplies
 global_connect
 check_supplies $block
 
-# Report timing at both corners
-estimate_parasitics -placement
-set after [slack_summary "Timing after repair"]
+# Report timing at both corners on global-route parasitics
+estimate_routed
+set after [slack_summary "Timing after the tree, on global-route parasitics"]
 puts $after
 set report [open $out/cts_timing.rpt w]
-puts $report "$before\n\n$after\n"
+puts $report "$after\n"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/cts_timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/cts_timing.rpt

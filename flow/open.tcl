@@ -57,10 +57,12 @@ proc set_layer_adjustments {} {
   }
 }
 
-# Estimate parasitics from a fresh global route. The clock trees are
-# balanced on these, because placement estimates put the ASAP7 clock
-# arrivals 160 ps early against global routing and left 235 ps of skew.
+# Estimate parasitics from a fresh global route of the legalized cells.
+# The clock trees are balanced on these, because placement estimates put the
+# ASAP7 clock arrivals 160 ps early against global routing and left 235 ps
+# of skew. Unlegalized, SG13G2's tree stopped the router with STT-0009.
 proc estimate_routed {} {
+  legalize [ord::get_db_block] {{100 20} {400 100}}
   global_route -allow_congestion
   estimate_parasitics -global_routing
 }
