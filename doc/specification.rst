@@ -385,8 +385,24 @@ Clocks, resets and test
 clk_core and clk_axi come from one source, so every transfer between them is
 timed by the constraints and needs no synchronizer. A command from clk_axi to
 clk_core is a toggle, because the core sees each AXI cycle twice. An event from
-clk_core to clk_axi is a sticky flag that the AXI side clears. Their clock
-trees are balanced to the same insertion delay at the crossing registers.
+clk_core to clk_axi is a sticky flag that the AXI side clears.
+
+The clock trees are built by the tree builder and then balanced by branch.
+A register behind a clock gate arrives a gate's delay after a free register
+(about 60 ps on ASAP7 and 0.65 ns on SG13G2 without this step), and most port
+registers are free. The tree stage therefore hangs the reset synchronizers of
+the west end on a branch of their own from the clock port, fixes a target at
+the 97th percentile of each clock's register arrivals, and delays every
+branch whose registers are all at least a step early (16 ps on ASAP7, 0.1 ns
+on SG13G2) by a chain of buffers, until no branch is. The arrivals are read
+on global-route parasitics, because placement estimates put the ASAP7 clock
+arrivals 160 ps early. The root of the earlier clock is then delayed until
+clk_core and clk_axi reach the crossing registers at the same mean arrival.
+Timing repair after the tree is left to global routing, on the same
+parasitics. The targets are those of the timing budget: skew within a lane
+of 25 ps (ASAP7) and 100 ps (SG13G2), and each region's mean arrival within
+25 ps and 150 ps of the port registers' mean. ``scripts/check_clocks.tcl``
+reports both, by region, mode and corner.
 
 Each reset port is asserted asynchronously. In wus_reset_sync two flip-flops
 with an asynchronous clear release it on the domain's clock, and two ordinary
