@@ -47,7 +47,10 @@ puts $before
 # paths that the final clock arrivals moved.
 #
 # A second round repairs what legalization and the new routes moved. Slew
-# and capacitance keep a margin for the detailed routes' detours.
+# and capacitance keep a margin for the detailed routes' detours. The
+# repaired nets are routed before legalization and the whole design after
+# it, because ending the incremental route after legalization stopped the
+# SG13G2 router with GRT-0229 (an edge usage of 65535).
 set_dont_use $closure_dont_use
 set start [clock seconds]
 foreach round {routed rerouted} {
@@ -56,8 +59,9 @@ foreach round {routed rerouted} {
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
+  global_route -end_incremental -allow_congestion
   legalize $block {{100 20} {400 100}}
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/groute_congestion_repaired.rpt
+  global_route -allow_congestion -congestion_report_file $out/groute_congestion_repaired.rpt
   puts [route_summary "Timing after the $round round"]
 }
 global_connect
