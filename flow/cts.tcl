@@ -74,8 +74,21 @@ clock_tree_synthesis {*}$tree_options -sink_clustering_enable -apply_ndr none
 # clock pins would miss the clock-pin slew limit
 repair_clock_nets -max_wire_length $clock_wire_limit
 
+# Tell whether a clock net reaches its clock port through buffers and
+# inverters alone, so that no register behind a clock gate leaves its gate
+proc ungated {net} {
+  while {![llength [$net getBTerms]]} {
+    set found [single_input_driver $net]
+    if {![llength $found]} {
+      return 0
+    }
+    set net [lindex $found 1]
+  }
+  return 1
+}
+
 # The driver of a clock net and its input net where the driver is a buffer
-# or an inverter, else nothing, so that registers behind a clock gate stay
+# or an inverter, else nothing
 proc single_input_driver {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -113,7 +126,7 @@ foreach clock {clk_core clk_axi} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if {$x < $west_edge && [llength [single_input_driver [$iterm getNet]]]} {
+    if {$x < $west_edge && [ungated [$iterm getNet]]} {
       lappend west_pins $iterm
     }
   }
@@ -129,7 +142,7 @@ foreach clock {clk_core clk_axi} {
     incr y_sum $y
     lappend old_nets [$iterm getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${clock}_west_branch]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${clock}_west_buffer]
   set net [odb::dbNet_create $block ${clock}_west_branch]
   $net setSigType CLOCK
   [$buffer findITerm $branch_input] connect $port_net
