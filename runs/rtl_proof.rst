@@ -5,15 +5,16 @@ The sign-off command's ``rtl`` check proves the final netlist against the
 RTL register by register. On wus_sg13g2 it passed within ``make signoff`` at
 f39eab8, and failed in a second run of the command on the same files, made
 with ``--record``. A proof that can go either way is not a pass, so both
-runs were compared and the check was run again on copies of the same
-databases.
+runs were compared, and the check was run again on copies of the same
+databases (``build/wus_sg13g2/synth.v``, ``final.odb`` and ``final.gds`` of
+that run) under the conditions that could have told them apart.
 
 The two runs
 ------------
 
-Both runs read the same files: the input digests in the two report.json
-files are equal, and so are the generated Yosys read scripts and their cell
-models. The command ran in the same checkout both times.
+Both runs read the same files. The input digests in the two report.json
+files are equal, and so are the generated Yosys read scripts, their cell
+models and the checkout that they ran in.
 
 .. list-table::
    :header-rows: 1
@@ -34,40 +35,73 @@ models. The command ran in the same checkout both times.
      - 77 of 11,514 differ, 35 RTL registers without a partner
      - fail
 
-In the second run the written read ended at 20:36, 2 minutes after the
-start, as in the first. The command then worked on it for 42 minutes and
-left no file from that work, and at 21:18 it read the RTL a second time
-with ``synth -run coarse:fine`` and ``opt -full`` (the optimised read). That
-read merges and renames registers, so 35 RTL registers lost their partner
-(``u_lane_0.u_lane.slot[1]``, ``u_rotator.term_sum_l5[17]``,
+The check reads the RTL as written first (``read_slang-written``). Yosys's
+own reader stops on line 47 of ``rtl/wus_refgen.sv`` in both runs, so
+read_slang serves. In both runs that read ended about two minutes after the start. The first run then
+proved on it and wrote its ABC files 18 minutes later. The second run
+worked on it for 42 minutes, kept no file from that work and gave no reason,
+and at 21:18 read the RTL a second time through ``synth -run coarse:fine``
+and ``opt -full`` (``read_slang-optimised``). That read merges equal
+registers and picks other names for them, so 35 RTL registers lost their
+partner (``u_lane_0.u_lane.slot[1]``, ``u_rotator.term_sum_l5[17]``,
 ``issue_gold_base[22]`` and others) and the 77 registers that they feed were
 reported as different::
 
    fail registers: 77 of 11514 registers' next states differ from the RTL:
      u_lane_0.u_lane.gold_init_l0[12], u_lane_0.u_lane.slot[5], ...
    note: 35 registers of the RTL have no partner: u_lane_1.u_lane.slot[2], ...
+   note: every difference comes through those registers: rebuild if the RTL
+     changed; if synthesis moved or recoded them, keep their names or list
+     them in [[retimed]] (signoff help logic)
 
-The ABC command line of the last call (``-C 100`` against ``-C 3000``) is
-not a sign of a shorter budget. Every run below calls ABC first with
-``-C 100`` on small parts and last with ``-C 3000`` on the whole miter.
+The netlist keeps the RTL's register names already (``splitnets`` and
+``rename -wire`` ahead of ``dfflibmap`` in ``flow/synth.tcl``). In a plain
+read_slang, proc and flatten of the same RTL, 109 of 11,553 register bits
+have no flip-flop of the same name in the final netlist. They are bits that synthesis removed as constant or dead (the eight
+low bits of ``u_noise.power_low`` and their cone) or merged with an equal
+register, and the proof pairs them by simulation. Against the optimised
+read the command's own merging picks other names for the same pairs.
 
-What was ruled out
-------------------
+The ABC command line of the last call in the second run (``-C 100``) is no
+sign of a shorter budget. Every run below calls ABC with ``-C 100`` on parts
+of the miter first and with ``-C 3000`` on the whole miter last.
 
-Each run below is ``signoff run signoff/wus_sg13g2.toml --only rtl`` on
-copies of the release databases, on one or two cores.
+How the check chooses its read
+------------------------------
+
+What the command printed in the runs below shows how it picks a read. A
+read that fails or times out (15 minutes for the Yosys read, times
+``patience``) is skipped, and with no read left the check ends in an error,
+not on another read::
+
+   error run: read_slang: yosys had not finished after 15 minutes (patience = 3
+     triples every time-out); ... read_verilog: yosys exited with 1:
+     rtl/wus_refgen.sv:47: ERROR: syntax error, unexpected TOK_ID
+
+The traceback of a run that ran out of memory shows that the check keeps
+the first read's result when its proof comes out one way, and otherwise
+proves the other reads too and reports the best of them. In the second run
+the proof on the written read therefore ended the other way. That result was
+not written anywhere, since the optimised read's files replace it.
+
+Runs made to find the cause
+---------------------------
+
+Each run is ``signoff run signoff/wus_sg13g2.toml --only rtl`` on the copied
+databases, pinned to one or two cores, while the machine carried a load of
+5 to 60 from other jobs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Runs
      - Condition
-     - Time
+     - Check time
      - Result
    * - eq1
-     - alone, two cores, machine load 30 to 40
+     - alone
      - 265 s
-     - pass, written read, 6 points on random runs
+     - pass on the written read, 6 of 34,560 points on random runs
    * - try_p005
      - ``patience = 0.05``
      - 277 s
@@ -77,30 +111,122 @@ copies of the release databases, on one or two cores.
      - 443 s, 439 s
      - the same
    * - duty_base, duty_p4
-     - the command's process stopped 95% of every second, patience 1 and 4
+     - the command's own process (not its Yosys and ABC children) stopped
+       for 95% of every second, patience 1 and 4, so that the proof on the
+       written read took 30 minutes
      - 4,043 s, 4,082 s
      - the same
-   * - rtl_equiv
-     - ``--only rtl,equiv -j 2``, so that equiv ends first as in the second run
-     - 304 s
+   * - d50_base, d50_p4
+     - the command's own process stopped for 98% of every second,
+       patience 1 and 4
+     - still running after the proof on the written read had taken
+       52 minutes
+     - no other read by then
+   * - dc50
+     - its Yosys and ABC processes stopped for 98% of every second once the
+       read was done
+     - 327 s
      - the same
+   * - rtl_equiv, rtl_mut, mix
+     - beside ``equiv`` (``-j 2``, equiv ends first as in the second run),
+       beside ``mutants``, and beside equiv, structure, crossings,
+       placement, grid and routing (``-j 7``)
+     - 304 s, 430 s, 511 s
+     - the same
+   * - j15
+     - ``-j 15``
+     - 290 s
+     - the same
+   * - seed1 to seed8
+     - ``--seed 1`` to ``--seed 8``
+     - 246 to 300 s
+     - the same, but seed 1 leaves 5 points to random runs
+   * - rep1 to rep28
+     - the same command again and again, two at a time
+     - 249 to 281 s
+     - the same, with identical lists of unproved points
    * - memcap
      - address space capped at 2.7 GB after the read
      - 145 s
-     - error (numpy MemoryError), not the optimised read
-   * - seed1 to seed4
-     - ``--seed 1`` to ``--seed 4``
-     - 269 to 287 s
-     - pass, written read; seed 1 leaves 5 points to random runs
+     - error (MemoryError in numpy), no other read
+   * - dutyg_base
+     - the whole process tree stopped for 95% of every second
+     - 1,050 s
+     - error, Yosys read timed out, no other read
 
-The written read's proof thus passes at any speed, including 1.4 times the
-failed run's whole time, so neither machine load, a time limit nor
-``patience`` decides the path. A memory shortage ends the check with an
-error. The seed changes what the proof leaves to random runs, so the
-proof's random draws reach its register matching.
+All 47 runs that got a read passed on the written read, with the same six
+undecided points (five with seed 1) and the same four RTL registers without
+a partner (``u_noise.low_low_i[0]`` and its three neighbours, all dead
+behind the dropped low bits of ``power_low``). None took the optimised
+read. The proof on the written read of the runs d50_base and d50_p4 ran
+longer than the 42 minutes of the second run without giving that read up.
 
-Status
-------
+Conclusion
+----------
 
-Not fixed yet. The cause of the second run's failed written proof is still
-open.
+The second run's path is not reproduced. Machine load, a slower proof,
+``patience``, the seed, ``-j`` and the checks that run beside it in one
+process do not move it, and nothing in the project differed between the two
+runs. The check's result thus depended on something other than its inputs,
+and the command kept no record of why the proof on the written read was
+given up. That is a fault of the command, and no setting of the
+configuration or naming in the flow was found that decides it. The
+optimised read that the command falls back on cannot pass on this netlist
+while synthesis merges equal registers under other names than ``opt -full``
+does. Listing the 35 registers under ``[[retimed]]`` might let it pass (not
+tried, since no run here took that read), but synthesis did not retime
+them, and every run would then leave what they feed to random runs.
+
+The row that would stand in ``signoff/pending`` is::
+
+   wus_sg13g2:rtl  tool: on the same inputs and read scripts the check passed on its written RTL read in make signoff (1,341 s) and in 47 runs with --only rtl, but one --record run gave that read up after 42 minutes without a reason, and its optimised read, which names merged registers differently, left 77 of 11,514 registers unmatched (runs/rtl_proof.rst)
+
+It is not in the file, because a row under which nothing fails is itself
+a failure (``nothing fails under the pending row wus_sg13g2:rtl: remove the
+row``, as in the ``make signoff`` run at f39eab8), so it would fail each of
+the runs above. No own check stands in for the proof.
+
+Final runs
+----------
+
+The files are unchanged, so the last two runs of the series are the runs on
+the final files. Both ran at once, each on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Started
+     - Check time
+     - Verdict
+   * - rep27
+     - wus_sg13g2
+     - 02:04:40
+     - 249 s
+     - pass, written read, 6 of 34,560 points on 20,000 random cycles
+   * - rep28
+     - wus_sg13g2
+     - 02:04:37
+     - 251 s
+     - pass, the same points
+   * - a7_1
+     - wus_asap7
+     - 01:05:10
+     - 279 s
+     - pass, written read, 6 points on random runs
+
+Not run: a whole ``make signoff`` or a whole sign-off run, in which the
+second run's conditions (every check beside the proof, for over an hour)
+would come back. A full run of the command takes 4,000 to 5,000 s on
+SG13G2, and its result on the proof can be read from its ``rtl`` folder:
+a ``read_slang-optimised`` folder there marks the failing path.
+
+ASAP7
+-----
+
+The ASAP7 level takes the same RTL through the same check, and both of its
+runs (``make signoff`` and ``--record``) passed on the written read with 6
+points on random runs. One more run here (``--only rtl`` on the release
+databases) passed in 279 s with the same points. Whatever made the SG13G2
+proof leave the written read can reach ASAP7 the same way.

@@ -219,8 +219,8 @@ Found in this pass and not yet fixed:
   than the first (its folder holds ``read_slang-optimised``), ran 2,921 s
   instead of 1,341 s, and reported 77 of 11,514 registers unmatched, such
   as ``u_lane_0.u_lane.slot[5]`` and ``u_refgen.gold_start_l1``. The run
-  of ``make signoff`` on the same files passed the proof. The cause is not
-  known yet, and no row covers it.
+  of ``make signoff`` on the same files passed the proof. The search for
+  the cause is in the record of the RTL proof (``rtl_proof.rst``).
 - The tree stage is not bit-exact. Run again at four threads on the same
   input (ASAP7, f39eab8), it gave two cells of lane 0's rotator the other
   mirrored orientation, so every later stage reruns. Global routing run
