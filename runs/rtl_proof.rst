@@ -119,9 +119,9 @@ databases, pinned to one or two cores, while the machine carried a load of
    * - d50_base, d50_p4
      - the command's own process stopped for 98% of every second,
        patience 1 and 4
-     - still running after the proof on the written read had taken
-       52 minutes
-     - no other read by then
+     - stopped after 85 minutes
+     - **both left the written read** 63 minutes into its proof and read
+       the RTL optimised, at the same minute
    * - dc50
      - its Yosys and ABC processes stopped for 98% of every second once the
        read was done
@@ -154,37 +154,83 @@ databases, pinned to one or two cores, while the machine carried a load of
      - 1,050 s
      - error, Yosys read timed out, no other read
 
-All 47 runs that got a read passed on the written read, with the same six
-undecided points (five with seed 1) and the same four RTL registers without
-a partner (``u_noise.low_low_i[0]`` and its three neighbours, all dead
-behind the dropped low bits of ``power_low``). None took the optimised
-read. The proof on the written read of the runs d50_base and d50_p4 ran
-longer than the 42 minutes of the second run without giving that read up.
+All 47 other runs that got a read passed on the written read, with the same
+six undecided points (five with seed 1) and the same four RTL registers
+without a partner (``u_noise.low_low_i[0]`` and its three neighbours, all
+dead behind the dropped low bits of ``power_low``).
 
-Conclusion
-----------
+Cause
+-----
 
-The second run's path is not reproduced. Machine load, a slower proof,
-``patience``, the seed, ``-j`` and the checks that run beside it in one
-process do not move it, and nothing in the project differed between the two
-runs. The check's result thus depended on something other than its inputs,
-and the command kept no record of why the proof on the written read was
-given up. That is a fault of the command, and no setting of the
-configuration or naming in the flow was found that decides it. The
-optimised read that the command falls back on cannot pass on this netlist
-while synthesis merges equal registers under other names than ``opt -full``
-does. Listing the 35 registers under ``[[retimed]]`` might let it pass (not
-tried, since no run here took that read), but synthesis did not retime
-them, and every run would then leave what they feed to random runs.
+The proof on the written read has a time limit of its own. When the proof
+runs past it, the check gives the written read up, reads the RTL optimised
+and reports that read's result. The runs d50_base and d50_p4 show it. With
+the command's process slowed 50 times, both proofs ran from 01:31 and both
+left the written read at 02:34, with patience 1 and 4 alike. Slowed 20
+times (duty_base), the same proof ended after 30 minutes and kept the
+written read.
 
-The row that would stand in ``signoff/pending`` is::
+.. list-table::
+   :header-rows: 1
 
-   wus_sg13g2:rtl  tool: on the same inputs and read scripts the check passed on its written RTL read in make signoff (1,341 s) and in 47 runs with --only rtl, but one --record run gave that read up after 42 minutes without a reason, and its optimised read, which names merged registers differently, left 77 of 11,514 registers unmatched (runs/rtl_proof.rst)
+   * - Run
+     - Proof on the written read
+     - From the check's start
+     - Read reported
+   * - ``make signoff``, f39eab8
+     - 18 minutes
+     - 21 minutes
+     - written, pass
+   * - duty_base, duty_p4
+     - 30 minutes
+     - 36 minutes
+     - written, pass
+   * - second run, ``--record``
+     - 42 minutes, then given up
+     - 44 minutes
+     - optimised, fail
+   * - d50_base, d50_p4
+     - 63 minutes, then given up
+     - 72 minutes
+     - optimised
 
-It is not in the file, because a row under which nothing fails is itself
-a failure (``nothing fails under the pending row wus_sg13g2:rtl: remove the
-row``, as in the ``make signoff`` run at f39eab8), so it would fail each of
-the runs above. No own check stands in for the proof.
+The limit thus lies between 36 and 44 minutes of the check, or between 30
+and 42 minutes of the proof. ``patience`` does not move it, although the
+command's documentation says that it multiplies every time-out, and
+neither the report nor the log says that a limit was reached. The proof
+itself takes 1.5 minutes alone. Inside a whole run it shares one process
+with every other check, so it took 18 minutes in ``make signoff`` (``-j 6``,
+beside the ASAP7 run) and 42 in the second run, whose timing checks were
+also 6.5 times slower than in the first (electrical ended at 1,796 s
+against 274 s). The second run's command line was not kept.
+
+The optimised read failed on this netlist in the second run. It merges equal registers
+under other names than synthesis does, so the 35 registers above lose
+their partner. Listing them under ``[[retimed]]`` might let it pass (not
+tried), but synthesis did not retime them, and every run would then leave
+what they feed to random runs.
+
+Fix
+---
+
+None in the project. The limit is the command's, ``patience`` does not
+reach it, and no other setting does. The netlist already keeps the RTL's
+register names, and the proof needs only 1.5 minutes when it has a core to
+itself. Whether a whole run passes therefore depends on how busy the
+command's own process is during the proof. ``make signoff`` gave the proof
+18 minutes, about half the limit.
+
+This is a fault of the command: a proof that passes is given up silently
+after a fixed time that ``patience`` does not scale, in favour of a read
+that fails on this netlist. The row for ``signoff/pending`` is::
+
+   wus_sg13g2:rtl  tool: the rtl check gives up its proof on the RTL as written after about 40 minutes, whatever patience says, and reports its optimised read, which names merged registers differently (77 of 11,514 registers unmatched in the --record run after f39eab8); the written read passes in 1.5 minutes alone and in 18 minutes inside make signoff (runs/rtl_proof.rst)
+
+It is not in the file yet, because a row under which nothing fails is
+itself a failure (``nothing fails under the pending row wus_sg13g2:rtl:
+remove the row``, as in the ``make signoff`` run at f39eab8), so it would
+fail each run in which the proof stays under the limit. No own check stands
+in for the proof.
 
 Final runs
 ----------
@@ -225,8 +271,9 @@ a ``read_slang-optimised`` folder there marks the failing path.
 ASAP7
 -----
 
-The ASAP7 level takes the same RTL through the same check, and both of its
-runs (``make signoff`` and ``--record``) passed on the written read with 6
-points on random runs. One more run here (``--only rtl`` on the release
-databases) passed in 279 s with the same points. Whatever made the SG13G2
-proof leave the written read can reach ASAP7 the same way.
+The ASAP7 level takes the same RTL through the same check. Its proof on the written read took 12 minutes in ``make signoff`` and
+11 minutes in its ``--record`` run, and both passed with 6 points on random
+runs. One more run here (``--only rtl`` on the release databases, a7_1
+above) passed in 279 s with the same points. The limit was not tried on
+ASAP7, but a margin of about three times, against two on SG13G2, leaves it
+open to a busier run in the same way.

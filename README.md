@@ -52,11 +52,11 @@ Open:
   and 30,000), with the smallest lane count; flip-flops are 11,461.
 - The ASAP7 grid carries narrow M7 straps to join M6 to M8.
 - The SG13G2 RTL proof passed in `make signoff`, but a second run of the
-  sign-off command on the same files (to record the figures) left its
-  written RTL read for its optimised one and reported 77 unmatched
-  registers. 47 later runs of the check on those files all passed on the
-  written read; the cause lies in the command and is not reproduced
-  (runs/rtl_proof.rst).
+  sign-off command on the same files (to record the figures) reported 77
+  unmatched registers. The command gives up its proof on the RTL as written
+  after about 40 minutes, whatever `patience` says, and reports a second,
+  optimised read of the RTL that fails on this netlist. Alone the proof takes 1.5
+  minutes, inside `make signoff` 18 (runs/rtl_proof.rst).
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
