@@ -220,7 +220,7 @@ itself. Whether a whole run passes therefore depends on how busy the
 command's own process is during the proof. ``make signoff`` gave the proof
 18 minutes, about half the limit.
 
-This is a fault of the command: a proof that passes is given up silently
+This is a fault of the command. A proof that passes is given up silently
 after a fixed time that ``patience`` does not scale, in favour of a read
 that fails on this netlist. The row for ``signoff/pending`` is::
 
@@ -262,11 +262,11 @@ the final files. Both ran at once, each on one core.
      - 279 s
      - pass, written read, 6 points on random runs
 
-Not run: a whole ``make signoff`` or a whole sign-off run, in which the
+No whole ``make signoff`` or whole sign-off run was made here, so the
 second run's conditions (every check beside the proof, for over an hour)
-would come back. A full run of the command takes 4,000 to 5,000 s on
-SG13G2, and its result on the proof can be read from its ``rtl`` folder:
-a ``read_slang-optimised`` folder there marks the failing path.
+were only imitated, by slowing the process. A full run of the command takes 4,000 to 5,000 s on
+SG13G2. A ``read_slang-optimised`` folder in such a run's ``rtl`` folder
+marks the failing path.
 
 ASAP7
 -----
