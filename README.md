@@ -54,7 +54,10 @@ Open:
 - The ASAP7 grid carries narrow M7 straps to join M6 to M8.
 - The SG13G2 RTL proof passed in `make signoff`, but a second run of the
   sign-off command on the same files (to record the figures) reported 77
-  unmatched registers; the cause is not known yet (runs/second_pass.rst).
+  unmatched registers. The command gives up its proof on the RTL as written
+  after about 40 minutes, whatever `patience` says, and reports a second,
+  optimised read of the RTL that fails on this netlist. Alone the proof takes 1.5
+  minutes, inside `make signoff` 18 (runs/rtl_proof.rst).
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
