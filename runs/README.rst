@@ -149,6 +149,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,338,399 um2 (68.8%)
      - second_pass.rst
+   * - full-asap7-3
+     - wus_asap7
+     - sign-off, make signoff at ebd301b (own sign-off run beside it)
+     - -21.4 ps (sign-off, SS)
+     - -0.063 ns
+     - -2.7 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 9,688 um2 (64.8%)
+     - third_pass.rst
+   * - full-sg13g2-3
+     - wus_sg13g2
+     - sign-off, make signoff at ebd301b
+     - -1.096 ns (sign-off, slow)
+     - -33.53 ns
+     - -29.6 ps fast
+     - 0
+     - 0 router, deck not finished when recorded
+     - 69.2% of the core
+     - third_pass.rst
    * - map-sg13g2-delay
      - wus_sg13g2
      - placement, flow 12460e4, delay map

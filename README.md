@@ -20,44 +20,43 @@ hardened as two flat macros:
 
 Not signed off. The RTL was frozen at commit b5b8599 (LANES = 2) and changed
 after freeze at 9b2d081 and 5aab866, for reasons from the sign-off reports
-(doc/specification.rst, RTL freeze). Both levels go through the whole flow
-to GDS and hand-off views. `make signoff` ran to its end in a fresh checkout
-of commit f39eab8 (runs/second_pass.rst). The sign-off command gave SIGNOFF
-FAIL on both levels, because `signoff/pending` still listed two misses that
-this run had fixed (the RTL proof and the SG13G2 antennas); those rows are
-gone now. Every other miss stands in `signoff/pending` with its figure, and
-the figures below come from that run.
+(doc/specification.rst, RTL freeze). The figures below come from `make
+signoff` at commit ebd301b in a fresh clone, the first run on the core fixed
+at freeze (runs/third_pass.rst). The later commits change only records and
+documents.
 
-The commits after that run have not been through `make signoff` yet. The
-first of them, 8373e69, restores the core outline fixed at RTL freeze: the
-run at f39eab8 had sized the core from its own synthesis, so its outline is
-one row smaller on both kits. The others move two report procedures of the
-flow and update the records.
+The sign-off command left on ASAP7 only open items, and on SG13G2 the same
+as far as it had run when these records were written (its DRC had not
+finished). Its verdict was still SIGNOFF FAIL on both, because the pass made
+the `clocks` rows of `signoff/pending` stale (the port registers now meet
+their bound on both levels) and moved the recorded figures. Those rows are
+gone, and `runs/signoff.csv` was renewed with `--record` on the same
+databases.
 
-Open:
-- Setup at the slow corner: -31.2 ps on 9 ASAP7 endpoints and -0.714 ns on
-  113 SG13G2 endpoints. The flow repairs on nominal wire capacitance, and
-  the sign-off slow corner takes it times 1.12. The ECO stage
-  repairs on extracted parasitics after detailed routing, and has not been
-  through `make signoff` yet (runs/eco_stage.rst).
-- Hold: -1.7 ps at SS and -2.3 ps at FF on ASAP7, -16.0 ps at fast on
-  SG13G2, all on scan paths.
-- Port register skew: 52.0 ps against 50.9 ps on ASAP7, 683 ps against
-  300 ps on SG13G2, whose clk_core tree has 1.0 ns of skew.
-- Slew on 41 ASAP7 pins and capacitance on 7 SG13G2 pins.
-- Crossing balance of the project's clock check: ASAP7 in shift mode
-  (-47.9 ps against 25 ps) and SG13G2 at slow (-139 ps against 100 ps).
-- SG13G2 utilization 68.8% against the 68% that the floorplan check allows,
-  on the shrunk core of f39eab8.
-- Cells are above the plan (57,128 and 57,061 at synthesis, against 46,000
-  and 30,000), with the smallest lane count; flip-flops are 11,461.
-- The ASAP7 grid carries narrow M7 straps to join M6 to M8.
-- The SG13G2 RTL proof passed in `make signoff`, but a second run of the
-  sign-off command on the same files (to record the figures) reported 77
-  unmatched registers. The command gives up its proof on the RTL as written
-  after about 40 minutes, whatever `patience` says, and reports a second,
-  optimised read of the RTL that fails on this netlist. Alone the proof takes 1.5
-  minutes, inside `make signoff` 18 (runs/rtl_proof.rst).
+Closed by this pass: the port-register skew on both levels, the crossing
+balance of the project's clock check in both modes, the SG13G2 RTL proof
+(passed, with the cause of the earlier miss found, runs/rtl_proof.rst), and
+the ASAP7 grid on M8 and M9 with no strap on M3 to M7 (DRC clean, 0.51% IR
+drop).
+
+Open (each with its figure in `signoff/pending`):
+- Setup at the slow corner: -21.4 ps on 6 ASAP7 endpoints and -1.096 ns on
+  141 SG13G2 endpoints. On SG13G2 the 48:1 symbol read's OR tree drives long
+  routed wires with single-drive gates; global routing estimated -0.076 ns.
+  The post-route ECO stage (`make eco`, runs/eco_stage.rst) matches the
+  sign-off figures within 3 ps but has lost setup on SG13G2 in its rerouting,
+  so fill still reads the routed database.
+- Hold: -2.7 ps at FF on 4 ASAP7 endpoints, -29.6 ps at fast on 8 SG13G2
+  scan paths.
+- Slew on 45 ASAP7 pins at FF and 1 at SS; capacitance on 5 SG13G2 pins.
+- Clock skew within a lane at slow: 58.1 ps (ASAP7, target 25 ps) and
+  0.182 ns (SG13G2, target 0.100 ns). In ASAP7's shift mode one region row of
+  the clock check holds no clocked register and fails.
+- SG13G2 utilization 69.2% against the 68% that the floorplan check allows.
+- The SG13G2 RTL proof has a time limit of the sign-off command's own that
+  `patience` does not move (runs/rtl_proof.rst).
+- Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
+  the specification tables them by unit and kind.
 - The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
@@ -65,30 +64,32 @@ Open:
 | target | wus_asap7 | wus_sg13g2 | source |
 |---|---|---|---|
 | clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | -31.2 / +195.3 / +306.9 ps | -0.714 / +1.541 / +2.082 ns | signoff run, f39eab8 |
-| setup TNS, func, slow | -0.148 ns (9 endpoints) | -19.81 ns (113 endpoints) | same |
-| setup WNS, shift, slow | +4.34 ns | +14.44 ns | same |
-| hold WNS, func and shift, slow / typical / fast | -1.7 / +2.1 / -2.3 ps | +111 / +32 / -16.0 ps | same |
-| router violations, DRC, LVS | 0, 0 (21,863 stock-class markers), pass | 0, 0, pass | same |
-| antenna | no rules | 0 nets over | same |
-| static IR drop (at most 3% / 2%) | 0.46% | 0.07% | same |
-| power at the workload, typical | 16.95 mW (leakage 0.060 mW) | 86.6 mW (leakage 0.019 mW) | same |
-| die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification; floorplan from 8373e69 |
-| die (um) of the run at f39eab8 | 306.18 x 51.03 | 2847.20 x 711.74 | signoff run, f39eab8 |
-| utilization of the core, final | 68.0% | 68.8% | same |
-| cells at synthesis (plan) | 57,128 (46,000) | 57,061 (30,000) | synthesis, f39eab8 |
-| placed cells, final | 69,243 | 72,295 | signoff run, f39eab8 |
-| SLVT share (at most 25%) | 0.06% (RVT 55.2%) | one Vt | check_vt_mix, f39eab8 |
-| clock skew, whole die, slow | 144.5 ps | 1.00 ns | signoff run, f39eab8 |
-| port register skew, slow (limit) | 52.0 ps (50.9 ps) | 683 ps (300 ps) | same |
-| clk_core to clk_axi difference at the crossing registers, func (25 ps / 100 ps) | -20.2 ps slow, -17.6 ps fast | -139 ps slow, -33 ps fast | check_clocks, f39eab8 |
+| setup WNS, func, slow / typical / fast | -21.4 / +126.9 / +194.9 ps | -1.096 / +1.233 / +1.664 ns | signoff run, ebd301b |
+| setup TNS, func, slow | -0.063 ns (6 endpoints) | -33.53 ns (141 endpoints) | same |
+| setup WNS, shift, slow | +3.56 ns | +11.72 ns | same |
+| hold WNS, worst corner | -2.7 ps at FF (4 endpoints) | -29.6 ps at fast (8 endpoints) | same |
+| router violations, DRC, LVS | 0, 0 (16,515 stock-class markers), pass | 0, DRC not finished when recorded, pass | same |
+| antenna | no rules | pass | same |
+| static IR drop (at most 3% / 2%) | 0.51% | pass | same |
+| power at the workload, typical | 16.25 mW (leakage 0.059 mW) | 91.19 mW (leakage 0.019 mW, clock 35.0 mW) | same; SG13G2 from the record run on the same database |
+| die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
+| utilization of the core, final | 64.5% | 69.2% | check_floorplan, ebd301b |
+| cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis, ebd301b |
+| placed cells, final | 64,280 | 72,935 | signoff run, ebd301b |
+| SLVT share (at most 25%) | 0.09% (RVT 51.9%) | one Vt | check_vt_mix, ebd301b |
+| clock skew, whole die, slow | 57.0 ps | 0.311 ns | signoff run; check_clocks (SG13G2), ebd301b |
+| port register skew, slow (limit) | 38.5 ps (50.9 ps) | pass (300 ps) | signoff run, ebd301b |
+| skew within a lane, slow (25 ps / 100 ps) | 58.1 ps, 36.1 ps | 0.182 ns, 0.152 ns | check_clocks, ebd301b |
+| region mean against the port registers' mean (25 ps / 150 ps) | within 17.4 ps | within 0.129 ns | same |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps) | -8.4 ps func, +1.4 ps shift, slow | -48 ps slow, +12 ps fast | same |
+| hold buffers, final | 2,562 | 269 | count on final.odb, ebd301b |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | bench run workload |
-| bench runs passing | 12 of 12 | 12 of 12 | signoff run, f39eab8 |
+| bench items passing | 16 of 16 | 16 of 16 | signoff run, ebd301b |
 | line and branch coverage (at least 90%) | 100%, 99.5% | 100%, 99.5% | same |
-| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, f39eab8 |
-| control outputs known after reset (four-state) | pass | pass | check_reset, f39eab8 |
-| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, f39eab8 |
+| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, ebd301b |
+| control outputs known after reset (four-state) | pass | pass | check_reset, ebd301b |
+| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, ebd301b |
 
 ## Layout of the repository
 
