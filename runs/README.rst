@@ -166,7 +166,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - -33.53 ns
      - -29.6 ps fast
      - 0
-     - 0 router, deck not finished when recorded
+     - 0 router, 0 deck
      - 69.2% of the core
      - third_pass.rst
    * - map-sg13g2-delay

@@ -33,11 +33,13 @@ its build ended, in its own folder, beside ``make signoff``'s own run.
 Results
 -------
 
-Detailed routing ended with no violation on both levels. On ASAP7 the
-command left only open items and two failures that the pass itself caused:
+Detailed routing ended with no violation on both levels. On both levels the
+command left only open items and failures that the pass itself caused.
+On ASAP7 there were two:
 the row ``wus_asap7:clocks`` was stale, because the port registers now pass,
-and ``record`` found the figures moved from runs/signoff.csv. The same holds
-for SG13G2's clocks row. Both rows are removed, and runs/signoff.csv was
+and ``record`` found the figures moved from runs/signoff.csv. On SG13G2 only
+the clocks row was stale, since its record check ran after the renewal below
+(its DRC took 4,849 s). Both clocks rows are removed, and runs/signoff.csv was
 renewed with ``--record`` afterwards on the same databases (bench, size,
 placement, routing, power, slack, constrained and exceptions).
 
@@ -83,22 +85,22 @@ placement, routing, power, slack, constrained and exceptions).
      - 52.0 ps (50.9)
      - 38.5 ps (50.9), pass
      - 683.2 ps (300)
-     - pass
+     - 183.4 ps (300), pass
    * - clock skew, whole die, slow
      - 144.5 ps
      - 57.0 ps
      - 1.00 ns
-     - 0.31 ns (own check)
+     - 0.335 ns
    * - DRC, LVS
      - 0 (21,863 stock markers), pass
      - 0 (16,515 stock markers), pass
      - 0, pass
-     - see below, pass
+     - 0, pass (4,849 s)
    * - static IR drop
      - 0.46%
      - 0.51%
      - 0.07%
-     - pass
+     - 0.07%
    * - power at the workload, typical (leakage)
      - 16.95 mW (0.060)
      - 16.25 mW (0.059)
@@ -165,8 +167,9 @@ What the pass shows
 Not run or not finished
 -----------------------
 
-- The SG13G2 DRC of this pass had not finished when these records were
-  written; its result is in ``make signoff``'s log only.
+- ``make signoff`` was stopped during the own checks that follow the
+  sign-off command. Those checks ran beside it instead, on the same
+  databases, as listed above.
 - The post-route ECO stage is not in the chain, so no repair ran after
   detailed routing.
 - The repeatability of the changed tree stage was not checked again.

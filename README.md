@@ -25,9 +25,7 @@ signoff` at commit ebd301b in a fresh clone, the first run on the core fixed
 at freeze (runs/third_pass.rst). The later commits change only records and
 documents.
 
-The sign-off command left on ASAP7 only open items, and on SG13G2 the same
-as far as it had run when these records were written (its DRC had not
-finished). Its verdict was still SIGNOFF FAIL on both, because the pass made
+The sign-off command left only open items on both levels. Its verdict was still SIGNOFF FAIL on both, because the pass made
 the `clocks` rows of `signoff/pending` stale (the port registers now meet
 their bound on both levels) and moved the recorded figures. Those rows are
 gone, and `runs/signoff.csv` was renewed with `--record` on the same
@@ -68,17 +66,17 @@ Open (each with its figure in `signoff/pending`):
 | setup TNS, func, slow | -0.063 ns (6 endpoints) | -33.53 ns (141 endpoints) | same |
 | setup WNS, shift, slow | +3.56 ns | +11.72 ns | same |
 | hold WNS, worst corner | -2.7 ps at FF (4 endpoints) | -29.6 ps at fast (8 endpoints) | same |
-| router violations, DRC, LVS | 0, 0 (16,515 stock-class markers), pass | 0, DRC not finished when recorded, pass | same |
+| router violations, DRC, LVS | 0, 0 (16,515 stock-class markers), pass | 0, 0, pass | same |
 | antenna | no rules | pass | same |
-| static IR drop (at most 3% / 2%) | 0.51% | pass | same |
+| static IR drop (at most 3% / 2%) | 0.51% | 0.07% | same |
 | power at the workload, typical | 16.25 mW (leakage 0.059 mW) | 91.19 mW (leakage 0.019 mW, clock 35.0 mW) | same; SG13G2 from the record run on the same database |
 | die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
 | utilization of the core, final | 64.5% | 69.2% | check_floorplan, ebd301b |
 | cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis, ebd301b |
 | placed cells, final | 64,280 | 72,935 | signoff run, ebd301b |
 | SLVT share (at most 25%) | 0.09% (RVT 51.9%) | one Vt | check_vt_mix, ebd301b |
-| clock skew, whole die, slow | 57.0 ps | 0.311 ns | signoff run; check_clocks (SG13G2), ebd301b |
-| port register skew, slow (limit) | 38.5 ps (50.9 ps) | pass (300 ps) | signoff run, ebd301b |
+| clock skew, whole die, slow | 57.0 ps | 0.335 ns | signoff run, ebd301b |
+| port register skew, slow (limit) | 38.5 ps (50.9 ps) | 183.4 ps (300 ps) | signoff run, ebd301b |
 | skew within a lane, slow (25 ps / 100 ps) | 58.1 ps, 36.1 ps | 0.182 ns, 0.152 ns | check_clocks, ebd301b |
 | region mean against the port registers' mean (25 ps / 150 ps) | within 17.4 ps | within 0.129 ns | same |
 | clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps) | -8.4 ps func, +1.4 ps shift, slow | -48 ps slow, +12 ps fast | same |
