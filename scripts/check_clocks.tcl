@@ -19,6 +19,15 @@ define_scene $corner -mode default -liberty [set ${corner}_libs]
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/${level}_${mode}.sdc
+
+# Release scan enable in ASAP7 shift mode. OpenSTA passes no rising edge
+# through the kit's clock gate while its test enable is held at 1, which
+# would leave every gated register without a clock. The gates' delays do not
+# depend on the enable, so the arrivals are those of shift mode.
+if {$kit eq "asap7" && $mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Read extracted parasitics where given, else estimate them from placement
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
