@@ -16,7 +16,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: synth size-table scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only check-grid check-grid-only groute signoff FORCE
+.PHONY: fit-rc synth size-table scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only check-grid check-grid-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -30,6 +30,22 @@ groute: $(OUT)/7_groute.odb
 
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+
+# Fit the kit's wire RC to the sign-off extraction of a routed build, and
+# write the settings that the flow reads from placement on (SG13G2 only,
+# where the kit's Metal5 capacitance was half the extracted one)
+PLATFORM_asap7 = $(FLOW_HOME)/platforms/asap7
+PLATFORM_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF_asap7 = $(PLATFORM_asap7)/lef/asap7_tech_1x_201209.lef
+TECH_LEF_sg13g2 = $(PLATFORM_sg13g2)/lef/sg13g2_tech.lef
+TYPICAL_SPEF_asap7 = TT.spef
+TYPICAL_SPEF_sg13g2 = typ_1p20V_25C.spef
+FIT_SOURCE ?= the routed DEF and typical-corner SPEF of $(LEVEL) at flow $(shell git rev-parse --short HEAD)
+fit-rc:
+	$${PYTHON_EXE:-python3} flow/fit_rc.py --def $(OUT)/final.def \
+	  --spef build/signoff/$(LEVEL)/parasitics/$(TYPICAL_SPEF_$(KIT)) \
+	  --tech-lef $(TECH_LEF_$(KIT)) --kit-rc $(PLATFORM_$(KIT))/setRC.tcl \
+	  --output flow/$(KIT)_rc.tcl --source "$(FIT_SOURCE)"
 
 # layout picture of the placed design, committed under doc/pictures
 PICTURE_LAYERS_asap7 = M8 M9
@@ -90,7 +106,7 @@ endef
 
 SETTINGS = flow/$(KIT).tcl
 SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
-STAGE_TOOLS = flow/open.tcl $(SETTINGS)
+STAGE_TOOLS = flow/open.tcl $(SETTINGS) $(wildcard flow/$(KIT)_rc.tcl)
 
 # synthesis
 $(OUT)/synth.digest: $(wildcard rtl/*.sv rtl/$(KIT)/*.sv) flow/synth.tcl flow/abc.script $(SETTINGS) FORCE

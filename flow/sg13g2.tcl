@@ -55,7 +55,9 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set min_clock_layer Metal2
 set place_density 0.65
-set rc_settings $platform/setRC.tcl
+# Wire RC fitted to the sign-off extraction (make fit-rc), because the
+# kit's Metal5 capacitance is half the extracted one
+set rc_settings flow/sg13g2_rc.tcl
 # The sign-off extraction scales capacitance per corner by its SPEF unit
 set wire_cap_scale {slow 1.12 fast 0.88}
 set buffer_cell sg13g2_buf_2
