@@ -74,6 +74,7 @@ set rc_settings $platform/setRC.tcl
 # The sign-off extraction takes one capacitance at every corner
 set wire_cap_scale {slow 1.0 fast 1.0}
 set buffer_cell BUFx2_ASAP7_75t_R
+set max_wire_length 0
 set resizer_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* DFFASRHQN*}
 
 # timing closure

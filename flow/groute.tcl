@@ -56,7 +56,7 @@ set start [clock seconds]
 foreach round {routed rerouted} {
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_wires -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   global_route -end_incremental -allow_congestion

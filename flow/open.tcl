@@ -67,6 +67,14 @@ proc estimate_routed {} {
   estimate_parasitics -global_routing
 }
 
+# Repair slew, capacitance and fanout, and split the kit's long wires
+proc repair_wires {args} {
+  if {$::max_wire_length > 0} {
+    lappend args -max_wire_length $::max_wire_length
+  }
+  repair_design {*}$args
+}
+
 # Fail on any cell whose supply pins are not on a supply net
 proc check_supplies {block} {
   set unconnected {}

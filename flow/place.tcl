@@ -92,7 +92,7 @@ foreach tie [list $tie_high $tie_low] {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_wires
 
 # Remove the chains of one-load buffers that repair_timing strings on a
 # path it cannot fix, keeping the last buffer of each chain

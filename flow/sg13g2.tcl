@@ -61,6 +61,10 @@ set rc_settings flow/sg13g2_rc.tcl
 # The sign-off extraction scales capacitance per corner by its SPEF unit
 set wire_cap_scale {slow 1.12 fast 0.88}
 set buffer_cell sg13g2_buf_2
+# Split wires longer than this with repeaters. repair_timing cannot buffer a
+# single-load net, and a nand4_1 left on a 500 um wire in the symbol read
+# took 1.6 ns at the slow corner.
+set max_wire_length 300
 set resizer_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # timing closure

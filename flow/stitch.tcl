@@ -294,7 +294,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -buffer_cell $buffer_cell
 
 estimate_parasitics -placement
-repair_design
+repair_wires
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10
