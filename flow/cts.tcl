@@ -25,7 +25,9 @@ set_dont_use $resizer_dont_use
 # SG13G2 leaves are held to 8 sinks and the root to 150 um between buffers,
 # because Liberty's fanout limit of 8 binds the clock nets too. Its tree
 # leaves out sg13g2_buf_16, which filled the intake's flop rows past what
-# the legalizer could place.
+# the legalizer could place, and roots each net on sg13g2_buf_8, because a
+# sg13g2_buf_16 at each of the 1,064 bank entries' gates took 1.2% of the
+# core in the third full pass.
 switch $kit {
   asap7 {
     set_wire_rc -clock -layer M5
@@ -44,7 +46,7 @@ switch $kit {
   }
   sg13g2 {
     set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8}
-                      -root_buf sg13g2_buf_16
+                      -root_buf sg13g2_buf_8
                       -sink_clustering_size 8
                       -distance_between_buffers 150}
     set clock_wire_limit 300
