@@ -26,7 +26,7 @@ set_dont_use $resizer_dont_use
 # because Liberty's fanout limit of 8 binds the clock nets too. Its tree
 # leaves out sg13g2_buf_16, which filled the intake's flop rows past what
 # the legalizer could place, and roots each net on sg13g2_buf_8, because a
-# sg13g2_buf_16 at each of the 1,064 bank entries' gates took 1.2% of the
+# sg13g2_buf_16 at each of the 1,064 bank entries' gates took 2.4% of the
 # core in the third full pass.
 switch $kit {
   asap7 {
