@@ -25,9 +25,11 @@ set_dont_use $resizer_dont_use
 # SG13G2 leaves are held to 8 sinks and the root to 150 um between buffers,
 # because Liberty's fanout limit of 8 binds the clock nets too. Its tree
 # leaves out sg13g2_buf_16, which filled the intake's flop rows past what
-# the legalizer could place, and roots each net on sg13g2_buf_8, because a
-# sg13g2_buf_16 at each of the 1,064 bank entries' gates took 2.4% of the
-# core in the third full pass.
+# the legalizer could place. It roots each net on sg13g2_buf_8 and drives
+# each leaf cluster and delayed branch with sg13g2_buf_4, because the bank
+# entries' sub-trees are most of the tree: a sg13g2_buf_16 root at each of
+# the 1,064 entry gates took 2.4% of the core in the third full pass, and
+# their sg13g2_buf_8 leaves another 3.4% in the fourth.
 switch $kit {
   asap7 {
     set_wire_rc -clock -layer M5
@@ -48,12 +50,13 @@ switch $kit {
     set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8}
                       -root_buf sg13g2_buf_8
                       -sink_clustering_size 8
+                      -sink_clustering_buffer sg13g2_buf_4
                       -distance_between_buffers 150}
     set clock_wire_limit 300
     set delay_cell sg13g2_buf_4
     set balance_limit 0.1
     set leaf_step 0.1
-    set branch_buffer {sg13g2_buf_8 A X}
+    set branch_buffer {sg13g2_buf_4 A X}
     set gate_size_pattern {^sg13g2_slgcp_(\d+)()$}
     set gate_sizes {1}
     set gate_cell_format sg13g2_slgcp_%s
