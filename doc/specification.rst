@@ -951,6 +951,18 @@ flip-flops at 58% utilization.
      - 2842.08 x 695.52
      - 1,135,421 um2
 
+Every stage from placement on times the design with the wire capacitance of
+each corner scaled as the sign-off extraction scales it (1.12 at the SG13G2
+slow corner and 0.88 at its fast corner, 1.0 on ASAP7). On SG13G2 the
+layers' resistance and capacitance are fitted to the sign-off extraction of
+a routed build (``make fit-rc``, which writes ``flow/sg13g2_rc.tcl``),
+because the kit's settings give Metal5 half its extracted capacitance and
+the global router puts long nets there. ASAP7 keeps the kit's settings,
+which lie within 12% of its fit. SG13G2 wires longer than 300 um get
+repeaters at every repair, because repair cannot buffer a net with one load
+and the kit's 4-input gates come in one size. The fit and its effect are
+recorded in the run record Wire RC against the sign-off extraction.
+
 RTL freeze
 ----------
 
