@@ -113,30 +113,109 @@ proc signal_nets {block} {
   return $nets
 }
 
-# Route in detail. The router can stop on a pin without an access point
-# (DRT-1231) on a net that the repair did not touch, as the first ASAP7
-# trial did on a flip-flop's SE pin. Every signal wire is then removed and
-# the nets are routed again from their guides.
-proc route_in_detail {block report end_iteration} {
-  file delete $report
-  set options [list -output_drc $report -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1]
-  if {![catch {detailed_route {*}$options} failure]} {
-    return
+# Route the nets of each pin without an access point again, from the
+# DRT-1231 lines of the router's output. The error that detailed_route
+# raises holds only the message id, so the output is kept by tee. A pin
+# seen before loses every net of its cell.
+proc pins_without_access {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {line pin} [regexp -all -line -inline {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
   }
-  if {![string match *DRT-1231* $failure]} {
-    error $failure
+  return [lsort -unique $pins]
+}
+
+proc find_iterm {block pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
   }
-  set removed 0
-  foreach net [signal_nets $block] {
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
+proc remove_wires {nets} {
+  set removed {}
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr removed
     }
+    lappend removed [$net getName]
   }
-  puts "Detailed routing stopped on DRT-1231: removed the wires of $removed nets to route them again"
+  return $removed
+}
+
+# Route in detail. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the repair did not touch, as the first ASAP7
+# trial did on a flip-flop's SE pin. Those nets then lose their wires and
+# the router runs again, a few times at most. Removing every signal wire
+# is the last resort, because it routes the whole design again and ran the
+# ASAP7 session out of memory once.
+proc route_in_detail {block report end_iteration} {
+  set options [list -output_drc $report -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1]
+  set output $::out/eco_route_output.log
+  set seen {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $report
+    set start [clock seconds]
+    if {![catch {tee -file $output [list detailed_route {*}$options]} failure]} {
+      puts "Detailed routing attempt $attempt took [expr {[clock seconds] - $start}] s"
+      return
+    }
+    if {![string match *DRT-1231* $failure]} {
+      error $failure
+    }
+    set pins [pins_without_access $output]
+    puts "Detailed routing attempt $attempt stopped on DRT-1231 after [expr {[clock seconds] - $start}] s, pins [join $pins {, }]"
+    if {![llength $pins] || $attempt == 4} {
+      break
+    }
+
+    # Remove the wires of the pins' nets, or of every net on a cell whose pin failed before
+    set nets {}
+    foreach pin $pins {
+      set iterm [find_iterm $block $pin]
+      if {$iterm eq "NULL"} {
+        puts "Pin $pin is not in the database"
+        set nets {}
+        break
+      }
+      if {$pin in $seen} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+      lappend seen $pin
+    }
+    if {![llength $nets]} {
+      break
+    }
+    set removed [remove_wires [lsort -unique $nets]]
+    puts "Removed the wires of [llength $removed] nets to route them again: [join $removed {, }]"
+  }
+
+  # Route every signal net again from its guide
+  set removed [remove_wires [signal_nets $block]]
+  puts "Last resort: removed the wires of [llength $removed] nets to route the whole design again"
   file delete $report
+  set start [clock seconds]
   detailed_route {*}$options
+  puts "Detailed routing of the whole design took [expr {[clock seconds] - $start}] s"
 }
 
 # Report before the repair
