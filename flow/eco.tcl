@@ -218,20 +218,57 @@ proc route_in_detail {block report end_iteration} {
   puts "Detailed routing of the whole design took [expr {[clock seconds] - $start}] s"
 }
 
+# Judge two sets of figures on the extracted parasitics, in this order:
+# worst setup slack at slow, then the worse hold slack of slow and fast,
+# then the count of slew and capacitance violations. Slack at or above 0
+# counts as 0, and two slacks within 1 ps count as equal.
+proc ranking {figures} {
+  dict with figures {
+    return [list [expr {min($setup, 0.0)}] [expr {min($hold_slow, $hold_fast, 0.0)}] [expr {-($slew + $cap)}]]
+  }
+}
+
+proc is_better {figures other} {
+  foreach value [ranking $figures] reference [ranking $other] tolerance {1e-12 1e-12 0} {
+    if {$value > $reference + $tolerance} {
+      return 1
+    }
+    if {$value < $reference - $tolerance} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Report the worst paths and pins of the parasitics just read
+proc report_paths {file} {
+  file delete $file
+  report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > $file
+  report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -violators -digits 3 >> $file
+}
+
 # Report before the repair
 extract before $out/8_route.odb
 set figures [measure]
+report_paths $out/eco_paths_before.rpt
 set summaries [list [eco_summary "Timing on extracted parasitics, before the ECO" $figures]]
 puts [lindex $summaries end]
+set best before
+set best_figures $figures
+set databases [dict create before $out/8_route.odb]
 
 # Repair on the extracted parasitics, legalize, and route the changed nets
-# again. A second round repairs what the new routes moved.
+# again. A second round repairs what the new routes moved, unless the first
+# one made the figures worse.
 set_dont_use $closure_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set end_iteration [dict get {asap7 8 sg13g2 20} $kit]
 set violations 0
 for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   set start [clock seconds]
+  set previous $figures
 
   # Keep each cell's master and place, and each net's pins
   set placed {}
@@ -318,17 +355,36 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   write_db $out/eco_round$round.odb
   extract round$round $out/eco_round$round.odb
   set figures [measure]
+  report_paths $out/eco_paths_round$round.rpt
+  dict set databases round$round $out/eco_round$round.odb
   lappend summaries "[eco_summary "Timing on extracted parasitics, after round $round" $figures]\n  nets routed again $changed\n  router violations $violations"
   puts [lindex $summaries end]
+  if {[is_better $figures $best_figures]} {
+    set best round$round
+    set best_figures $figures
+  }
+  if {[is_better $previous $figures]} {
+    puts "Round $round made the figures worse, so no further round runs"
+    break
+  }
 }
+
+# Keep the best of the input and the rounds
+set reason "it ranks first on setup at slow, then hold at slow and fast, then slew and capacitance counts"
+if {$best eq "before" && [dict size $databases] == 1} {
+  set reason "nothing failed, so no round ran"
+} elseif {$best eq "before"} {
+  set reason "no round ranked above it on setup at slow, then hold at slow and fast, then slew and capacitance counts"
+}
+lappend summaries "Kept the database $best ([dict get $databases $best]), because $reason"
+puts [lindex $summaries end]
+file copy -force [dict get $databases $best] $out/8_eco.odb.new
 
 # Write the reports
 set report [open $out/eco_timing.rpt w]
 puts $report "[join $summaries "\n\n"]\n"
+set paths [open $out/eco_paths_$best.rpt]
+fcopy $paths $report
+close $paths
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/eco_timing.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 3 >> $out/eco_timing.rpt
-
-write_db $out/8_eco.odb
+file rename -force $out/8_eco.odb.new $out/8_eco.odb
