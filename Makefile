@@ -175,13 +175,12 @@ $(OUT)/route.digest: $(OUT)/7_groute.odb flow/route.tcl $(STAGE_TOOLS) FORCE
 $(OUT)/8_route.odb: $(OUT)/route.digest
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
-# repair on extracted parasitics after routing. Fill still reads the routed
-# database, because the stage's rerouting has lost SG13G2 setup so far
-# (runs/eco_stage.rst).
+# repair on extracted parasitics after routing, which keeps the best of its
+# input and its rounds
 .PHONY: eco
 eco: $(OUT)/8_eco.odb
 
-$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl $(SDC) $(STAGE_TOOLS) FORCE
+$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl flow/extract.tcl $(SDC) $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/8_eco.odb: $(OUT)/eco.digest
@@ -191,7 +190,7 @@ $(OUT)/8_eco.odb: $(OUT)/eco.digest
 .PHONY: fill
 fill: $(OUT)/9_fill.odb
 
-$(OUT)/fill.digest: $(OUT)/8_route.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/fill.digest: $(OUT)/8_eco.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/9_fill.odb: $(OUT)/fill.digest

@@ -1,7 +1,7 @@
 # Fill
 
 source flow/open.tcl
-read_db $out/8_route.odb
+read_db $out/8_eco.odb
 set block [ord::get_db_block]
 
 # Fill the empty sites with each Vt flavour's fillers and decaps, because

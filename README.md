@@ -125,8 +125,9 @@ make check-floorplan LEVEL=wus_asap7 # floorplan and scan targets on the placed 
 make stitch check-scan LEVEL=wus_asap7 # stitch the scan chains and flush them
 make cts check-clocks LEVEL=wus_asap7 # clock trees and their check
 make check-grid LEVEL=wus_asap7     # supply connectivity and static drop after global routing
-make route final LEVEL=wus_asap7     # global and detailed routing, fill, final database
-make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing, outside the chain for now
+make route LEVEL=wus_asap7           # global and detailed routing
+make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing
+make final LEVEL=wus_asap7           # fill and final database, from the ECO's database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make signoff                         # both levels to GDS, the sign-off command and the own checks
 python3 model/gen_cases.py --check   # the committed cases match the model
