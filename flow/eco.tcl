@@ -317,6 +317,10 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
     }
   }
   puts "Round $round: $changed nets to route again"
+  if {$changed == 0} {
+    puts "Round $round changed nothing, so it routes nothing and no further round runs"
+    break
+  }
   global_route -end_incremental -allow_congestion
 
   # Route in detail, at the router's own thread count
