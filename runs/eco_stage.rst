@@ -8,9 +8,9 @@ detailed routing, so the extracted wires decided the last figures: setup
 endpoints (where sign-off also takes the extracted capacitance times 1.12),
 a few picoseconds of hold, and slew and capacitance on a few dozen pins.
 
-The new stage ``make eco`` (``flow/eco.tcl``) runs between detailed routing
-and fill, and writes ``8_eco.odb``. Fill still reads the routed database,
-because the stage has not yet kept setup on SG13G2 (below). It extracts the
+The stage ``make eco`` (``flow/eco.tcl``) runs between detailed routing
+and fill, and writes ``8_eco.odb``, which fill reads (since the third pass
+below; before it, fill read the routed database). It extracts the
 routed database as the sign-off command does (the same rules, via
 resistances and process corner, in an OpenROAD session of its own), and
 writes one copy of the SPEF for each scene with ``*C_UNIT`` scaled by the
@@ -22,7 +22,9 @@ legalizes with every unchanged cell locked. Each net whose pins changed or
 moved loses its wire, and global and detailed routing run incrementally,
 with the route stage's options. SG13G2 repairs antennas again afterwards.
 The stage then extracts again and reports, and runs a second round only if
-something still fails.
+something still fails, the first round made nothing worse and changed
+something. It keeps the best of its input and its rounds (see "Third pass"
+below).
 
 Two faults of the tools were met on the way:
 
@@ -35,9 +37,11 @@ Two faults of the tools were met on the way:
 
      [ERROR DRT-1231] Pin u_lane_1.u_lane.u_combiner.g_pair\[9\].entry_sum\[31\]$_DFF_P_/SE does not have access point
 
-  It stopped there again after the extraction fix. The stage now removes
-  every signal wire when the router stops on DRT-1231 and routes all nets
-  again from their guides. SG13G2 routed the changed nets alone.
+  It stopped there again after the extraction fix. The stage then removed
+  every signal wire when the router stopped on DRT-1231 and routed all nets
+  again from their guides, which ran out of memory (below). SG13G2 routed
+  the changed nets alone. The fallback that replaced it is described
+  under "Third pass".
 
 Figures
 -------
@@ -171,23 +175,151 @@ was killed by the machine's out-of-memory handler at 80% of the first pass
 (14.5 GB, with other jobs running), so no ASAP7 figure after the ECO exists
 yet.
 
+Third pass
+----------
+
+The stage ran again on copies of the third full pass's routed databases
+(flow ebd301b, whose ``flow/eco.tcl`` equals the one before this change),
+directly and not through make, with the stage's own environment (4 threads,
+8 for detailed routing). Two changes came first.
+
+Pins without access. The error that ``detailed_route`` raises into Tcl
+holds only ``DRT-1231``, and the pin is named only in the logged line. The
+stage now runs the router under ``tee -file build/LEVEL/eco_route_output.log``
+and reads every ``[ERROR DRT-1231] Pin ... does not have access point`` line
+from that file. Each named pin's net loses its wire, and the router runs
+again. A pin that fails a second time costs every net on its cell. After
+four attempts, or when no pin can be read or found, the stage removes every
+signal wire and routes the whole design, as before. Each step prints what
+it did, for example::
+
+   Detailed routing attempt 1 stopped on DRT-1231 after 0 s, pins u_lane_1.u_lane.u_combiner.g_pair\[9\].entry_sum\[31\]$_DFF_P_/SE
+   Removed the wires of 1 nets to route them again: net6554
+
+These lines come from a trial of the procedure on the third pass's ASAP7
+database with ``detailed_route`` replaced by a stub that raises the same
+error, because the ASAP7 run below did not meet DRT-1231. The stub run also took the other
+paths: the same pin twice (the cell's five nets lose their wires) and four
+failures in a row (63,772 nets routed again).
+
+Best result. Each candidate is judged on its extracted figures in this
+order: worst setup slack at slow, then the worse hold slack of slow and
+fast, then the count of slew and capacitance violations. A slack at or
+above zero counts as zero, and two slacks within 1 ps count as equal. The
+stage copies the best of the input and the rounds to ``8_eco.odb``, and
+its report names the one kept and gives that one's paths. It stops after a
+round that ranks below its own input, and after a round that changed no
+net, which now routes nothing.
+
+Fill reads ``8_eco.odb``, so ``make views`` and ``make signoff`` run the
+stage. Its digest also covers ``flow/extract.tcl``.
+
+wus_asap7
+~~~~~~~~~
+
+Round 1 inserted one slew buffer, swapped four cells' Vt (the estimate
+ended at +6.0 ps) and added 164 hold buffers for 123 endpoints under the
+6 ps margin. Legalization moved 169 cells by 3.9 um at most, with 64,276
+of 65,913 cells locked, and 337 nets were routed again without a
+DRT-1231 stop and with no violation left. The 45 slew violations at FF
+remained: ``repair_design`` found only 3 slew violations in round 1 and 2
+in round 2, and repaired none of the 45 load pins in the combiners. Round 2
+therefore changed nothing, but it still routed for 423 s, which led to the
+stop on an unchanged round. The stage's report::
+
+   Timing on extracted parasitics, after round 1
+     setup slow WNS 9.540 TNS 0.000
+     hold slow WNS 7.652 TNS 0.000
+     hold fast WNS 6.039 TNS 0.000
+     max slew violations 45, worst slack -16.85
+     max capacitance violations 0, worst slack 5.141
+     nets routed again 337
+     router violations 0
+
+   Kept the database round1 (build/wus_asap7/eco_round1.odb), because it ranks first on setup at slow, then hold at slow and fast, then slew and capacitance counts
+
+Fill and final then ran on ``8_eco.odb`` (``flow/fill.tcl`` and
+``flow/final.tcl`` directly), and ``signoff run signoff/wus_asap7.toml
+--only timing`` on the result passed every slack item in both modes at all
+three corners::
+
+   FAIL  slack        36 of 37 items passed, 271 s
+           fail pending/*: nothing fails under the pending row wus_asap7:slack: remove the row
+   OPEN  electrical   11 of 13 items passed, 270 s
+           fail slew/func/FF: 45 pins over; worst u_lane_0.u_lane.u_combiner.cell_3990/A2 0.3368 ns (at most 0.32), ...
+
+The only failing slack item is the stale pending row. Port skew, clocks,
+constraints, exceptions and the SDC check passed as well.
+
+.. list-table:: wus_asap7, third pass, the stage's figures against sign-off's (period 1017 ps)
+   :header-rows: 1
+
+   * - Figure
+     - Stage, before
+     - Sign-off, before
+     - Stage, after round 1
+     - Sign-off, after round 1
+   * - setup WNS, SS
+     - -21.428 ps (TNS -62.5 ps)
+     - -21.428 ps (6 endpoints, 62.5 ps in all)
+     - +9.540 ps (output irq)
+     - +7.455 ps (output irq), +12.5 ps between registers
+   * - hold WNS, SS
+     - +7.608 ps
+     - +7.608 ps
+     - +7.652 ps
+     - +7.652 ps
+   * - hold WNS, FF
+     - -2.651 ps (TNS -4.58 ps)
+     - -2.651 ps (4 endpoints)
+     - +6.039 ps
+     - +6.039 ps
+   * - slew
+     - 46 pin checks, worst slack -17.29 ps
+     - 1 pin at SS (322 ps), 45 at FF (worst 337.3 ps), limit 320 ps
+     - 45 pin checks, worst slack -16.85 ps
+     - 0 at SS (worst 315.4 ps), 45 at FF (worst 336.8 ps)
+   * - capacitance
+     - none
+     - none
+     - none
+     - none
+
+The stage and sign-off agree within 2.1 ps (the irq output's setup), and
+exactly on hold.
+
+.. list-table:: wus_asap7, the stage's run (one OpenROAD session, 20 min 41 s, peak resident 13.2 GB)
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Memory
+   * - extraction, each of three
+     - 56 to 64 s
+     - own session
+   * - round 1, detailed routing of 337 nets
+     - 522 s (pin access 3 min 35 s, routing 4 min 43 s)
+     - peak 12,183 MB (DRT-0267)
+   * - round 2, detailed routing with no changed net
+     - 423 s (pin access 4 min 11 s)
+     - peak 12,886 MB
+
 What is still open
 ------------------
 
-- ASAP7 has no routed ECO result. The stage must route every net again
-  there (about 25 minutes alone on the machine), and it was not run to its
-  end. Its DRT-1231 fallback has run only as far as the first pass.
-- SG13G2 setup got worse over the two rounds (-0.714, -0.817, -1.194 ns)
-  while TNS first fell and then rose, so the stage as committed writes a
-  database that is worse in setup than its input. Each round's own
-  estimate improved setup, and the extracted routes then lost it. Until
-  the cause is found, the stage should keep the best round's database, or
-  the flow should not rely on it for setup.
+- The DRT-1231 fallback has run only against a stub of the router. The
+  third pass's ASAP7 database did not meet the error, so its real recovery
+  time and memory are unknown.
+- ASAP7 keeps 45 slew violations at FF (worst 336.8 ps against 320 ps) on
+  input pins in both combiners. ``repair_design`` in the stage does not
+  count them, so the stage cannot clear them as written.
 - The stage repairs in functional mode only, at slow and fast. Shift mode
   and the typical corner were read only by sign-off.
-- The stage's antenna loop now stops on a clean check; the SG13G2 run above
-  predates that and routed once more for nothing. The route stage's loop
-  has the same fault.
-- The databases came from the second full pass (flow f39eab8), not from a
-  full build of this commit. Sign-off ran only its timing group here: no
-  DRC, LVS, antenna or Vt-mix check has been run on the ECO's database.
+- The route stage's antenna loop still routes once more after a clean
+  check.
+- The databases came from the third full pass (flow ebd301b), not from a
+  full build of this commit, and the stage ran directly rather than through
+  make. Sign-off ran only its timing group: no DRC, LVS, antenna or Vt-mix
+  check has been run on the ECO's database.
+- The pending row ``wus_asap7:slack`` no longer fails on this database, but
+  stays until a ``make signoff`` run of the chain confirms it.
