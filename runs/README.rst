@@ -279,6 +279,16 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, deck not run
      - not measured
      - eco_stage.rst
+   * - eco-asap7-1
+     - wus_asap7
+     - ECO on the routed database of full-asap7-3, round 1 kept, fill and final, sign-off timing group
+     - +7.5 ps (sign-off, SS)
+     - 0
+     - +7.7 ps SS, +6.0 ps FF
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
