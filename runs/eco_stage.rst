@@ -198,9 +198,10 @@ it did, for example::
 
 These lines come from a trial of the procedure on the third pass's ASAP7
 database with ``detailed_route`` replaced by a stub that raises the same
-error, because the ASAP7 run below did not meet DRT-1231. The stub run also took the other
-paths: the same pin twice (the cell's five nets lose their wires) and four
-failures in a row (63,772 nets routed again).
+error, because neither level met DRT-1231 in the runs below. The stub
+also took the other paths: the same pin twice (the cell's five nets lose
+their wires) and four failures in a row (the wires of 63,772 nets removed
+for the last resort).
 
 Best result. Each candidate is judged on its extracted figures in this
 order: worst setup slack at slow, then the worse hold slack of slow and
@@ -304,12 +305,120 @@ exactly on hold.
      - 423 s (pin access 4 min 11 s)
      - peak 12,886 MB
 
+wus_sg13g2
+~~~~~~~~~~
+
+Detailed routing ran at 6 threads here, not the stage's 8, because the
+ASAP7 sign-off run shared the machine. Round 1 inserted 7 buffers on 8 nets
+for 3 fanout and 5 capacitance violations, upsized 111 cells and swapped
+35 pins for setup, and added 20 hold buffers. Setup repair stopped with
+RSZ-0062 at -0.867 ns on its estimate, after RSZ-0075 on many drivers,
+among them the symbol read's address_select registers. Legalization moved
+cells by 52.9 um at most. 386 nets were routed again (527 s), the antenna
+check then found 2 nets, and their repair took one more routing pass
+(577 s). Neither pass stopped on DRT-1231. The report::
+
+   Timing on extracted parasitics, after round 1
+     setup slow WNS -1.366 TNS -5.710
+     hold slow WNS 0.137 TNS 0.000
+     hold fast WNS 0.034 TNS 0.000
+     max slew violations 0, worst slack 0.3006
+     max capacitance violations 1, worst slack -0.01762
+     nets routed again 386
+     router violations 0
+
+   Round 1 made the figures worse, so no further round runs
+   Kept the database before (build/wus_sg13g2/8_route.odb), because no round ranked above it on setup at slow, then hold at slow and fast, then slew and capacitance counts
+
+The round cut setup TNS from -33.5 to -5.7 ns, cleared hold and four of
+the five capacitance pins, but its worst setup path is 0.27 ns worse, so
+the rule keeps the input. That path starts at
+``u_sequencer.address_select[2]`` and runs through ``fanout37793``, a
+``sg13g2_buf_1`` that ``repair_design`` inserted in this round for a
+fanout violation, now driving 8 loads and 83 fF with a 0.430 ns slew::
+
+     3    0.048    0.141    0.359    4.569 v fanout31794/X (sg13g2_buf_2)
+     8    0.083    0.430    0.467    5.036 v fanout37793/X (sg13g2_buf_1)
+     1    0.005    0.224    0.355    5.391 ^ u_sequencer.cell_1227/Y (sg13g2_a221oi_1)
+     1    0.123    2.206    1.861    7.252 v u_sequencer.cell_1248/Y (sg13g2_nand4_1)
+
+Each repair in the stage warned ``[WARNING EST-0027] no estimated
+parasitics. Using wire load models.``, so the nets that a repair creates
+are timed without their wires until the next extraction. That is the most
+likely reason why the repair's estimate and the extracted result part,
+here and in the second pass's rounds.
+
+Sign-off's timing group ran on both, each taken through fill and final:
+the kept database (which is the routed one) and, for comparison, round 1's
+database in a scratch copy of the flow. Round 1's worst line::
+
+   fail setup/func/slow_1p08V_125C: -1.3659 ns (at least 0), u_sequencer.address_select[2]$_SDFF_PP0_/Q to u_sequencer.issue_data[21]$_DFFE_PP_/D; 26 of 23183 endpoints miss, by 5.71 ns in all
+
+.. list-table:: wus_sg13g2, third pass, the stage's figures against sign-off's (period 5425 ps)
+   :header-rows: 1
+
+   * - Figure
+     - Stage, before (kept)
+     - Sign-off, before (kept)
+     - Stage, after round 1
+     - Sign-off, after round 1
+   * - setup WNS, slow
+     - -1.095 ns (TNS -33.53 ns)
+     - -1.0955 ns (141 endpoints, 33.53 ns in all)
+     - -1.366 ns (TNS -5.71 ns)
+     - -1.3659 ns (26 endpoints, 5.71 ns in all)
+   * - hold WNS, slow
+     - +0.026 ns
+     - pass
+     - +0.137 ns
+     - pass
+   * - hold WNS, fast
+     - -0.030 ns (TNS -0.116 ns)
+     - -0.0296 ns (8 endpoints)
+     - +0.034 ns
+     - pass
+   * - slew, slow
+     - 0 pins
+     - 0 pins
+     - 0 pins
+     - 0 pins
+   * - capacitance, slow
+     - 5 pins, -37.8 fF
+     - 5 pins, worst 337.8 fF against 300 fF
+     - 1 pin, -17.6 fF
+     - 1 pin, 317.6 fF (u_sequencer.issue_data[0])
+
+The stage and sign-off agree within 1 ps on every figure.
+
+.. list-table:: wus_sg13g2, the stage's run (one OpenROAD session, 21 min 38 s, peak resident 6.5 GB)
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Memory
+   * - extraction, each of two
+     - 56 to 59 s
+     - own session
+   * - round 1, detailed routing of 386 nets
+     - 527 s (pin access 3 min 53 s, routing 4 min 17 s)
+     - peak 5,769 MB (DRT-0267)
+   * - round 1, routing again after the antenna repair
+     - 577 s (pin access 4 min 43 s, routing 4 min 11 s)
+     - peak 6,303 MB
+
 What is still open
 ------------------
 
-- The DRT-1231 fallback has run only against a stub of the router. The
-  third pass's ASAP7 database did not meet the error, so its real recovery
-  time and memory are unknown.
+- The DRT-1231 fallback has run only against a stub of the router. Neither
+  third pass database met the error, so its real recovery time and memory
+  are unknown.
+- On SG13G2 the stage keeps the routed database, so it gains nothing there
+  yet. The rule put setup WNS first and so discarded a round with 83% less
+  setup TNS, clean hold and one capacitance pin left. Its worst path runs
+  through a ``sg13g2_buf_1`` from ``repair_design``, and every repair ran
+  on wire load models for its new nets (EST-0027). Timing new nets with
+  their estimated wires, or keeping such buffers off setup-critical nets,
+  has not been tried.
 - ASAP7 keeps 45 slew violations at FF (worst 336.8 ps against 320 ps) on
   input pins in both combiners. ``repair_design`` in the stage does not
   count them, so the stage cannot clear them as written.

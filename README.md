@@ -41,9 +41,12 @@ Open (each with its figure in `signoff/pending`):
 - Setup at the slow corner: -21.4 ps on 6 ASAP7 endpoints and -1.096 ns on
   141 SG13G2 endpoints. On SG13G2 the 48:1 symbol read's OR tree drives long
   routed wires with single-drive gates; global routing estimated -0.076 ns.
-  The post-route ECO stage (`make eco`, runs/eco_stage.rst) matches the
-  sign-off figures within 3 ps but has lost setup on SG13G2 in its rerouting,
-  so fill still reads the routed database.
+  The post-route ECO stage (`make eco`, runs/eco_stage.rst) is now in the
+  chain ahead of fill and keeps the best of its input and its rounds. Run
+  alone on copies of this pass's routed databases, it brought ASAP7 to
+  +7.5 ps of setup and +6.0 ps of hold at sign-off (timing group only), and
+  kept SG13G2's routed database, because its round lost 0.27 ns of setup.
+  No `make signoff` has run with it yet.
 - Hold: -2.7 ps at FF on 4 ASAP7 endpoints, -29.6 ps at fast on 8 SG13G2
   scan paths.
 - Slew on 45 ASAP7 pins at FF and 1 at SS; capacitance on 5 SG13G2 pins.
