@@ -289,6 +289,16 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, deck not run
      - not measured
      - eco_stage.rst
+   * - eco-sg13g2-3
+     - wus_sg13g2
+     - ECO on the routed database of full-sg13g2-3, round 1 discarded and the input kept; round 1 through fill and final, sign-off timing group
+     - -1.366 ns (sign-off, slow, round 1)
+     - -5.71 ns
+     - +137 ps slow, +34 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - eco_stage.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
