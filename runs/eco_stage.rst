@@ -344,9 +344,10 @@ fanout violation, now driving 8 loads and 83 fF with a 0.430 ns slew::
 
 Each repair in the stage warned ``[WARNING EST-0027] no estimated
 parasitics. Using wire load models.``, so the nets that a repair creates
-are timed without their wires until the next extraction. That is the most
+are timed without their wires until the next extraction. That seemed the
 likely reason why the repair's estimate and the extracted result part,
-here and in the second pass's rounds.
+here and in the second pass's rounds, but the trial below rules it out as
+the whole cause.
 
 Sign-off's timing group ran on both, each taken through fill and final:
 the kept database (which is the routed one) and, for comparison, round 1's
@@ -406,6 +407,41 @@ The stage and sign-off agree within 1 ps on every figure.
      - 577 s (pin access 4 min 43 s, routing 4 min 11 s)
      - peak 6,303 MB
 
+Trial: new nets on estimated wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial version of the stage, in a scratch copy of the flow, estimated
+parasitics from global routing once before each repair (after
+``global_route -start_incremental``) and then read the extraction over
+them again, so that the nets that a repair creates would be timed with
+estimated wires. Reading the SPEF again restored the extracted figures
+exactly (SG13G2 setup -1.0955 ns before and after, -0.0714 ns on the
+global-route estimate alone). Both levels ran side by side at 4 threads,
+with other jobs on the machine. On ASAP7, ``repair_design`` then stopped,
+after EST-0026 warnings on pins that the global routes do not reach::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regs.cell_656/Y' and net '_48366_' at grid (126825, 45885): found route to 15 pins, expected 16
+
+On SG13G2 the repair no longer warned EST-0027, and its own estimate of
+setup reached 0.000 ns (102 cells upsized, 14 buffers inserted and 7
+removed).
+After routing, though, round 1 came out worse than in the committed stage,
+and the input was kept again::
+
+   Timing on extracted parasitics, after round 1
+     setup slow WNS -1.650 TNS -5.987
+     hold slow WNS 0.143 TNS 0.000
+     hold fast WNS 0.036 TNS 0.000
+     max slew violations 0, worst slack 0.3181
+     max capacitance violations 4, worst slack -0.01749
+
+The worst path again runs through ``fanout37793`` (``sg13g2_buf_1``, 8
+loads, 91 fF). That buffer comes from the fanout repair of
+``repair_design`` whatever the parasitics, so wire load models on new nets
+are not the whole cause. The trial was not kept in the flow. Its SG13G2 run
+took 39 min 46 s (routing 1,295 s at 4 threads, then an antenna pass for 4
+nets), with a peak of 6.3 GB resident.
+
 What is still open
 ------------------
 
@@ -415,9 +451,10 @@ What is still open
 - On SG13G2 the stage keeps the routed database, so it gains nothing there
   yet. The rule put setup WNS first and so discarded a round with 83% less
   setup TNS, clean hold and one capacitance pin left. Its worst path runs
-  through a ``sg13g2_buf_1`` from ``repair_design``, and every repair ran
-  on wire load models for its new nets (EST-0027). Timing new nets with
-  their estimated wires, or keeping such buffers off setup-critical nets,
+  through a ``sg13g2_buf_1`` that the fanout repair of ``repair_design``
+  inserted. Timing new nets on global-route estimates did not help (the
+  trial above) and stops ASAP7 with RSZ-0074. Keeping such buffers off
+  setup-critical nets, for example by a stronger buffer for fanout repair,
   has not been tried.
 - ASAP7 keeps 45 slew violations at FF (worst 336.8 ps against 320 ps) on
   input pins in both combiners. ``repair_design`` in the stage does not
