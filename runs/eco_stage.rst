@@ -179,9 +179,12 @@ Third pass
 ----------
 
 The stage ran again on copies of the third full pass's routed databases
-(flow ebd301b, whose ``flow/eco.tcl`` equals the one before this change),
-directly and not through make, with the stage's own environment (4 threads,
-8 for detailed routing). Two changes came first.
+(flow ebd301b, whose ``flow/eco.tcl`` is the stage as it was before the
+changes below), directly and not through make, with the stage's own
+environment (4 threads, 8 for detailed routing). Sign-off's figures before
+the ECO are those of the third pass's ``make signoff``; after it, they come
+from ``signoff run --only timing`` on the stage's database taken through
+fill and final. Two changes to the stage came first.
 
 Pins without access. The error that ``detailed_route`` raises into Tcl
 holds only ``DRT-1231``, and the pin is named only in the logged line. The
