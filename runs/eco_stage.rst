@@ -312,7 +312,7 @@ wus_sg13g2
 ~~~~~~~~~~
 
 Detailed routing ran at 6 threads here, not the stage's 8, because the
-ASAP7 sign-off run shared the machine. Round 1 inserted 7 buffers on 8 nets
+ASAP7 sign-off run was running beside it. Round 1 inserted 7 buffers on 8 nets
 for 3 fanout and 5 capacitance violations, upsized 111 cells and swapped
 35 pins for setup, and added 20 hold buffers. Setup repair stopped with
 RSZ-0062 at -0.867 ns on its estimate, after RSZ-0075 on many drivers,
