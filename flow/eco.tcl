@@ -113,46 +113,162 @@ proc signal_nets {block} {
   return $nets
 }
 
-# Route in detail. The router can stop on a pin without an access point
-# (DRT-1231) on a net that the repair did not touch, as the first ASAP7
-# trial did on a flip-flop's SE pin. Every signal wire is then removed and
-# the nets are routed again from their guides.
-proc route_in_detail {block report end_iteration} {
-  file delete $report
-  set options [list -output_drc $report -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1]
-  if {![catch {detailed_route {*}$options} failure]} {
-    return
+# Route the nets of each pin without an access point again, from the
+# DRT-1231 lines of the router's output. The error that detailed_route
+# raises holds only the message id, so the output is kept by tee. A pin
+# seen before loses every net of its cell.
+proc pins_without_access {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {line pin} [regexp -all -line -inline {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
   }
-  if {![string match *DRT-1231* $failure]} {
-    error $failure
+  return [lsort -unique $pins]
+}
+
+proc find_iterm {block pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
   }
-  set removed 0
-  foreach net [signal_nets $block] {
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
+proc remove_wires {nets} {
+  set removed {}
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr removed
+    }
+    lappend removed [$net getName]
+  }
+  return $removed
+}
+
+# Route in detail. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the repair did not touch, as the first ASAP7
+# trial did on a flip-flop's SE pin. Those nets then lose their wires and
+# the router runs again, a few times at most. Removing every signal wire
+# is the last resort, because it routes the whole design again and ran the
+# ASAP7 session out of memory once.
+proc route_in_detail {block report end_iteration} {
+  set options [list -output_drc $report -droute_end_iter $end_iteration -drc_report_iter_step 4 -verbose 1]
+  set output $::out/eco_route_output.log
+  set seen {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $report
+    set start [clock seconds]
+    if {![catch {tee -file $output [list detailed_route {*}$options]} failure]} {
+      puts "Detailed routing attempt $attempt took [expr {[clock seconds] - $start}] s"
+      return
+    }
+    if {![string match *DRT-1231* $failure]} {
+      error $failure
+    }
+    set pins [pins_without_access $output]
+    puts "Detailed routing attempt $attempt stopped on DRT-1231 after [expr {[clock seconds] - $start}] s, pins [join $pins {, }]"
+    if {![llength $pins] || $attempt == 4} {
+      break
+    }
+
+    # Remove the wires of the pins' nets, or of every net on a cell whose pin failed before
+    set nets {}
+    foreach pin $pins {
+      set iterm [find_iterm $block $pin]
+      if {$iterm eq "NULL"} {
+        puts "Pin $pin is not in the database"
+        set nets {}
+        break
+      }
+      if {$pin in $seen} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+      lappend seen $pin
+    }
+    if {![llength $nets]} {
+      break
+    }
+    set removed [remove_wires [lsort -unique $nets]]
+    puts "Removed the wires of [llength $removed] nets to route them again: [join $removed {, }]"
+  }
+
+  # Route every signal net again from its guide
+  set removed [remove_wires [signal_nets $block]]
+  puts "Last resort: removed the wires of [llength $removed] nets to route the whole design again"
+  file delete $report
+  set start [clock seconds]
+  detailed_route {*}$options
+  puts "Detailed routing of the whole design took [expr {[clock seconds] - $start}] s"
+}
+
+# Judge two sets of figures on the extracted parasitics, in this order:
+# worst setup slack at slow, then the worse hold slack of slow and fast,
+# then the count of slew and capacitance violations. Slack at or above 0
+# counts as 0, and two slacks within 1 ps count as equal.
+proc ranking {figures} {
+  dict with figures {
+    return [list [expr {min($setup, 0.0)}] [expr {min($hold_slow, $hold_fast, 0.0)}] [expr {-($slew + $cap)}]]
+  }
+}
+
+proc is_better {figures other} {
+  foreach value [ranking $figures] reference [ranking $other] tolerance {1e-12 1e-12 0} {
+    if {$value > $reference + $tolerance} {
+      return 1
+    }
+    if {$value < $reference - $tolerance} {
+      return 0
     }
   }
-  puts "Detailed routing stopped on DRT-1231: removed the wires of $removed nets to route them again"
-  file delete $report
-  detailed_route {*}$options
+  return 0
+}
+
+# Report the worst paths and pins of the parasitics just read
+proc report_paths {file} {
+  file delete $file
+  report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > $file
+  report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -violators -digits 3 >> $file
 }
 
 # Report before the repair
 extract before $out/8_route.odb
 set figures [measure]
+report_paths $out/eco_paths_before.rpt
 set summaries [list [eco_summary "Timing on extracted parasitics, before the ECO" $figures]]
 puts [lindex $summaries end]
+set best before
+set best_figures $figures
+set databases [dict create before $out/8_route.odb]
 
 # Repair on the extracted parasitics, legalize, and route the changed nets
-# again. A second round repairs what the new routes moved.
+# again. A second round repairs what the new routes moved, unless the first
+# one made the figures worse.
 set_dont_use $closure_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set end_iteration [dict get {asap7 8 sg13g2 20} $kit]
 set violations 0
 for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   set start [clock seconds]
+  set previous $figures
 
   # Keep each cell's master and place, and each net's pins
   set placed {}
@@ -201,6 +317,10 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
     }
   }
   puts "Round $round: $changed nets to route again"
+  if {$changed == 0} {
+    puts "Round $round changed nothing, so it routes nothing and no further round runs"
+    break
+  }
   global_route -end_incremental -allow_congestion
 
   # Route in detail, at the router's own thread count
@@ -239,17 +359,36 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   write_db $out/eco_round$round.odb
   extract round$round $out/eco_round$round.odb
   set figures [measure]
+  report_paths $out/eco_paths_round$round.rpt
+  dict set databases round$round $out/eco_round$round.odb
   lappend summaries "[eco_summary "Timing on extracted parasitics, after round $round" $figures]\n  nets routed again $changed\n  router violations $violations"
   puts [lindex $summaries end]
+  if {[is_better $figures $best_figures]} {
+    set best round$round
+    set best_figures $figures
+  }
+  if {[is_better $previous $figures]} {
+    puts "Round $round made the figures worse, so no further round runs"
+    break
+  }
 }
+
+# Keep the best of the input and the rounds
+set reason "it ranks first on setup at slow, then hold at slow and fast, then slew and capacitance counts"
+if {$best eq "before" && [dict size $databases] == 1} {
+  set reason "nothing failed, so no round ran"
+} elseif {$best eq "before"} {
+  set reason "no round ranked above it on setup at slow, then hold at slow and fast, then slew and capacitance counts"
+}
+lappend summaries "Kept the database $best ([dict get $databases $best]), because $reason"
+puts [lindex $summaries end]
+file copy -force [dict get $databases $best] $out/8_eco.odb.new
 
 # Write the reports
 set report [open $out/eco_timing.rpt w]
 puts $report "[join $summaries "\n\n"]\n"
+set paths [open $out/eco_paths_$best.rpt]
+fcopy $paths $report
+close $paths
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/eco_timing.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $out/eco_timing.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 3 >> $out/eco_timing.rpt
-
-write_db $out/8_eco.odb
+file rename -force $out/8_eco.odb.new $out/8_eco.odb
