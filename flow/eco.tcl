@@ -218,6 +218,47 @@ proc route_in_detail {block report end_iteration} {
   puts "Detailed routing of the whole design took [expr {[clock seconds] - $start}] s"
 }
 
+# Move the loads that still miss the slew limit onto a buffer placed among
+# them. repair_design sees no wire on the extracted parasitics (EST-0027),
+# so it leaves the far loads of long high-fanout nets: in the third full
+# pass 45 ASAP7 pins missed the limit at FF, where the input pins are
+# larger, by up to 17 ps.
+proc split_slow_loads {cell prefix} {
+  set file $::out/eco_slew.rpt
+  report_check_types -max_slew -violators -digits 4 > $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set by_net [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  set added 0
+  dict for {net names} $by_net {
+    set pins [get_pins [lsort -unique $names]]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $prefix$added
+    puts "Moved $count loads of $net that miss the slew limit onto $prefix$added ($cell) at $location"
+    incr added
+  }
+  return $added
+}
+
 # Judge two sets of figures on the extracted parasitics, in this order:
 # worst setup slack at slow, then the worse hold slack of slow and fast,
 # then the count of slew and capacitance violations. Slack at or above 0
@@ -263,6 +304,14 @@ set databases [dict create before $out/8_route.odb]
 # again. A second round repairs what the new routes moved, unless the first
 # one made the figures worse.
 set_dont_use $closure_dont_use
+set slew_buffer [dict get {asap7 BUFx4_ASAP7_75t_R sg13g2 sg13g2_buf_4} $kit]
+
+# Keep SG13G2's weakest buffer out of the repair, because the repair times
+# the nets it creates without wires, and a sg13g2_buf_1 that it put on an
+# 83 fF fanout net led the worst path after the third pass's round
+if {$kit eq "sg13g2"} {
+  set_dont_use sg13g2_buf_1
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set end_iteration [dict get {asap7 8 sg13g2 20} $kit]
 set violations 0
@@ -283,6 +332,7 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   # Repair slew, capacitance, setup and hold
   global_route -start_incremental
   repair_design
+  split_slow_loads $slew_buffer slew_split_${round}_
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 
