@@ -180,3 +180,30 @@ stitching, fill and the final stage were not repeated either. Global
 routing had already repeated with identical bytes before this record.
 Placement was not run twice before the fix, so whether it repeated with
 ``optimize_mirroring`` was not measured.
+
+Fourth pass against the third
+-----------------------------
+
+The fourth pass rebuilt ASAP7 from synthesis with flow files whose ASAP7
+commands are those of the third pass (flow ebd301b): the changes since then
+touch SG13G2 settings, its tree options and the ECO stage. Each stage's
+database was written out as DEF and compared with the third pass's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third pass against fourth pass, wus_asap7
+   * - placement, scan stitching
+     - identical ``.odb``
+   * - clock tree, global routing
+     - identical DEF; the ``.odb`` files differ in bytes
+   * - detailed routing
+     - different wires: track assignment reported 28,539 and 28,543
+       vertical wires, and the runs parted from there
+
+The fourth pass routed with two other detailed routes and two ECO runs on
+the machine, so the router's threads met a different load. The earlier
+identical route above ran with less beside it. Detailed routing is
+therefore not repeatable under every machine load at eight threads. The
+wires differ, while the cells and their places are the same.
