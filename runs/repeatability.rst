@@ -202,8 +202,9 @@ database was written out as DEF and compared with the third pass's.
      - different wires: track assignment reported 28,539 and 28,543
        vertical wires, and the runs parted from there
 
-The fourth pass routed with two other detailed routes and two ECO runs on
-the machine, so the router's threads met a different load. The earlier
+The fourth pass routed ASAP7 while SG13G2 routed and other ECO and clock
+jobs ran on the machine (load average about 20 on 15 cores), so the
+router's threads met a different load. The earlier
 identical route above ran with less beside it. Detailed routing is
 therefore not repeatable under every machine load at eight threads. The
 wires differ, while the cells and their places are the same.
