@@ -25,11 +25,11 @@ set_dont_use $resizer_dont_use
 # SG13G2 leaves are held to 8 sinks and the root to 150 um between buffers,
 # because Liberty's fanout limit of 8 binds the clock nets too. Its tree
 # leaves out sg13g2_buf_16, which filled the intake's flop rows past what
-# the legalizer could place. It roots each net on sg13g2_buf_8 and drives
-# each leaf cluster and delayed branch with sg13g2_buf_4, because the bank
-# entries' sub-trees are most of the tree: a sg13g2_buf_16 root at each of
-# the 1,064 entry gates took 2.4% of the core in the third full pass, and
-# their sg13g2_buf_8 leaves another 3.4% in the fourth.
+# the legalizer could place. It roots each net on sg13g2_buf_8 and builds
+# the rest from sg13g2_buf_4, because the bank entries' sub-trees are most
+# of the tree: a sg13g2_buf_16 root at each of the 1,064 entry gates took
+# 2.4% of the core in the third full pass, and their sg13g2_buf_8 levels
+# another 2.9% in the fourth.
 switch $kit {
   asap7 {
     set_wire_rc -clock -layer M5
@@ -47,7 +47,7 @@ switch $kit {
     set gate_slew_target 50
   }
   sg13g2 {
-    set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8}
+    set tree_options {-buf_list {sg13g2_buf_4}
                       -root_buf sg13g2_buf_8
                       -sink_clustering_size 8
                       -sink_clustering_buffer sg13g2_buf_4
