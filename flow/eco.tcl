@@ -305,6 +305,9 @@ set databases [dict create before $out/8_route.odb]
 # one made the figures worse.
 set_dont_use $closure_dont_use
 set slew_buffer [dict get {asap7 BUFx4_ASAP7_75t_R sg13g2 sg13g2_buf_4} $kit]
+# Repair setup past zero, because sign-off read a port path 2.1 ps worse
+# than this stage's extraction on ASAP7
+set setup_margin [dict get {asap7 5 sg13g2 0.03} $kit]
 
 # Keep SG13G2's weakest buffer out of the repair, because the repair times
 # the nets it creates without wires, and a sg13g2_buf_1 that it put on an
@@ -333,7 +336,7 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   global_route -start_incremental
   repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   # Legalize with every unchanged cell locked, so that only new and resized
