@@ -336,8 +336,19 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   global_route -start_incremental
   repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+
+  # Repair setup again without buffering if the repair cannot build a
+  # buffer tree from a routed net's global route, as SG13G2's stopped on
+  # RSZ-0074 after the fanout repair in the fourth pass
+  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin} failure]} {
+    puts "Setup repair stopped: $failure"
+    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering} failure]} {
+      puts "Setup repair without buffering stopped: $failure"
+    }
+  }
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} failure]} {
+    puts "Hold repair stopped: $failure"
+  }
 
   # Legalize with every unchanged cell locked, so that only new and resized
   # cells move
