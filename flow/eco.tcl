@@ -333,13 +333,15 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   }
 
   # Repair slew, capacitance, setup and hold
+  # A repair stops on RSZ-0074 where it cannot build a buffer tree from a
+  # routed net's global route, as SG13G2's setup repair in the fourth pass's
+  # first round and its design repair in the second did. Setup repair then
+  # runs again without buffering, and the others are reported and skipped.
   global_route -start_incremental
-  repair_design
+  if {[catch {repair_design} failure]} {
+    puts "Design repair stopped: $failure"
+  }
   split_slow_loads $slew_buffer slew_split_${round}_
-
-  # Repair setup again without buffering if the repair cannot build a
-  # buffer tree from a routed net's global route, as SG13G2's stopped on
-  # RSZ-0074 after the fanout repair in the fourth pass
   if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin} failure]} {
     puts "Setup repair stopped: $failure"
     if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering} failure]} {
