@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels="wus_asap7 wus_sg13g2"
+
+# Extra options of the sign-off command, such as --record to renew
+# runs/signoff.csv from this run's figures
+SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:-}
 logs=build/signoff_logs
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -43,7 +47,7 @@ done
 declare -A runs
 for level in $built; do
   echo "signoff: signoff run signoff/$level.toml"
-  signoff run "signoff/$level.toml" -j 6 --out "build/signoff/$level" > "$logs/$level.signoff.log" 2>&1 &
+  signoff run "signoff/$level.toml" -j 6 --out "build/signoff/$level" $SIGNOFF_OPTIONS > "$logs/$level.signoff.log" 2>&1 &
   runs[$level]=$!
 done
 for level in $built; do

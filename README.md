@@ -133,6 +133,7 @@ make eco LEVEL=wus_asap7             # repair on extracted parasitics after deta
 make final LEVEL=wus_asap7           # fill and final database, from the ECO's database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make signoff                         # both levels to GDS, the sign-off command and the own checks
+SIGNOFF_OPTIONS=--record make signoff # the same, renewing runs/signoff.csv from the run's figures
 python3 model/gen_cases.py --check   # the committed cases match the model
 ```
 
