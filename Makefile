@@ -196,7 +196,7 @@ $(OUT)/8_route.odb: $(OUT)/route.digest
 .PHONY: eco
 eco: $(OUT)/8_eco.odb
 
-$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl flow/extract.tcl $(SDC) $(STAGE_TOOLS) FORCE
+$(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl flow/post_route.tcl flow/extract.tcl $(SDC) $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/8_eco.odb: $(OUT)/eco.digest
