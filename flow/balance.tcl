@@ -161,29 +161,20 @@ proc lane_pins {clock lane} {
   return $pins
 }
 
-# Centre of the window for a lane. A register out of the window can be
-# moved only by whole steps, so the centre is the one that leaves the fewest
-# registers where no whole step brings them in, and then the fewest out of
-# the window.
+# Centre of the window that leaves the fewest of a lane's slow arrivals
+# out of it
 proc window_center {pins} {
   set values [lsort -real [lmap pin $pins {lindex [dict get $::predicted $pin] 0}]]
-  set low [lindex $values 0]
-  set high [lindex $values end]
   set best ""
-  for {set center $low} {$center <= $high} {set center [expr {$center + $::window / 40.0}]} {
-    set stuck 0
+  for {set center [lindex $values 0]} {$center <= [lindex $values end]} {set center [expr {$center + $::window / 40.0}]} {
     set outside 0
     foreach value $values {
-      set offset [expr {$value - $center}]
-      if {abs($offset) <= $::half_window} {
-        continue
+      if {abs($value - $center) > $::half_window} {
+        incr outside
       }
-      incr outside
     }
-    set cost [list $stuck $outside]
-    if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
-        ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
-      set best $cost
+    if {$best eq "" || $outside < $best} {
+      set best $outside
       set best_center $center
     }
   }
@@ -617,9 +608,9 @@ lappend summaries [lane_spans "Clock arrivals in the lanes on extracted parasiti
 puts [join $summaries "\n\n"]
 
 # Estimate the edits' effect as the change in placement estimates, added to
-# the extracted arrivals. The estimates alone put the arrivals about 15 ps
-# off on ASAP7, more than the window, but their change follows the
-# extraction.
+# the extracted arrivals. The estimate alone misses single branches by more
+# than the window, but its change with an edit followed the extraction
+# within 4 ps at the ASAP7 lanes' extremes.
 set_wire_models
 if {$kit eq "asap7"} {
   foreach scene [sta::scenes] {

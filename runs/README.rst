@@ -299,6 +299,36 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, deck not run
      - not measured
      - eco_stage.rst
+   * - balance-asap7-1
+     - wus_asap7
+     - post-route clock balance, trial version, on the routed database of full-asap7-3, own extraction
+     - -32.3 ps (SS)
+     - -0.162 ns
+     - -4.5 ps SS, -4.2 ps FF
+     - not run
+     - 0 router, deck not run
+     - -6.5 um2 (22 added, 85 removed, 111 sized)
+     - post_route_balance.rst
+   * - balance-sg13g2-1
+     - wus_sg13g2
+     - post-route clock balance on the routed database of full-sg13g2-3, own extraction
+     - -1.097 ns (slow)
+     - -34.80 ns
+     - +26 ps slow, -22 ps fast
+     - not run
+     - 0 router, deck not run
+     - -78 um2 (37 added, 8 removed, 70 sized)
+     - post_route_balance.rst
+   * - balance-asap7-2
+     - wus_asap7
+     - post-route clock balance on the routed database of full-asap7-3, own extraction
+     - -18.2 ps (SS)
+     - -0.079 ns
+     - -8.5 ps SS, -12.7 ps FF
+     - not run
+     - 0 router, deck not run
+     - -0.7 um2 (9 added, 14 removed, 7 sized, 310 registers moved)
+     - post_route_balance.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
