@@ -336,10 +336,12 @@ What is still open
 - The stage must keep a round only where it lowers the predicted lane
   skew without new slew misses, and check the slew of moved registers.
   Neither is done yet.
-- The ECO stage was changed to call the moved procs (``keep_layout``,
-  ``legalize_changed``, ``route_changed`` and the extraction helpers in
-  ``flow/post_route.tcl``) but has not been run since. Only the balance
-  stage has run them.
+- The ECO stage now calls the moved procs in ``flow/post_route.tcl``. It
+  was run on ASAP7 only up to its report before the repair (extraction,
+  slack, paths), which gave the balance's figures (-21.428 ps setup,
+  -2.651 ps hold at FF). Its rounds have not run since the move, though
+  the balance stage ran ``keep_layout``, ``legalize_changed`` and
+  ``route_changed`` three times.
 - Not run on any balanced database: fill, final, the sign-off command,
   DRC, LVS and antennas. The timing figures are the stage's own
   extraction, which matched sign-off within 3 ps in the ECO record.
