@@ -50,9 +50,11 @@ that ended late on the routed wires.
 Method
 ------
 
-``flow/balance.tcl`` reads ``8_route.odb`` and writes ``8_balance.odb``.
-It runs outside the chain, and shares the extraction, lock, legalization
-and rerouting steps with the ECO stage through ``flow/post_route.tcl``.
+The stage script, ``flow/balance.tcl`` at commit 291dd2c, read
+``8_route.odb`` and wrote ``8_balance.odb``. It ran outside the chain, and
+shared the extraction, lock, legalization and rerouting steps with the ECO
+stage through ``flow/post_route.tcl``. It was taken out of the tree after
+these runs, because it missed the target, and stays in the history.
 
 1. It extracts the routed database and reads each lane's register clock
    arrivals at slow and fast.
@@ -345,4 +347,5 @@ What is still open
 - Not run on any balanced database: fill, final, the sign-off command,
   DRC, LVS and antennas. The timing figures are the stage's own
   extraction, which matched sign-off within 3 ps in the ECO record.
-- The balance has no make target and is not in the chain.
+- The balance script is not in the tree and has no make target. The
+  next attempt starts from it at 291dd2c.
