@@ -330,9 +330,70 @@ overflow and DRC are not measured before the clock tree and routing.
      - -0.7 um2 (9 added, 14 removed, 7 sized, 310 registers moved)
      - post_route_balance.rst
 
+   * - rc-sg13g2-1
+     - wus_sg13g2
+     - global route of full-sg13g2-3's tree with the fitted RC, 6c28844 and the fit
+     - -0.688 ns (estimate)
+     - -2.216 ns
+     - +28 ps fast
+     - 0
+     - not run
+     - not measured
+     - rc_correlation.rst
+   * - rc-sg13g2-2
+     - wus_sg13g2
+     - the same with wires split at 300 um
+     - -0.292 ns (estimate)
+     - -2.273 ns
+     - +30 ps fast
+     - 0
+     - not run
+     - not measured
+     - rc_correlation.rst
+   * - tree-sg13g2-1
+     - wus_sg13g2
+     - global route, fitted RC, 300 um split, sg13g2_buf_8 tree roots, a6daf26
+     - -0.119 ns (estimate)
+     - -0.850 ns
+     - +25 ps fast
+     - 0
+     - not run
+     - 69.1%
+     - fourth_pass.rst
+   * - tree-sg13g2-2
+     - wus_sg13g2
+     - global route, as tree-sg13g2-1 with sg13g2_buf_4 leaf clusters and branch delays, c3530c2
+     - -0.158 ns (estimate)
+     - -0.634 ns
+     - +31 ps fast
+     - 0
+     - not run
+     - 68.6%
+     - fourth_pass.rst
+   * - eco-asap7-2
+     - wus_asap7
+     - ECO with the slew split on the routed database of a fourth-pass clone (f61909d), stage figures only
+     - +0.8 ps (stage, SS)
+     - 0
+     - +7.6 ps SS, +6.0 ps FF
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - fourth_pass.rst
+   * - eco-sg13g2-4
+     - wus_sg13g2
+     - ECO on the routed database of tree-sg13g2-1: stopped on RSZ-0074 in setup repair, then round 1 with the retry without buffering, stage figures only
+     - -0.140 ns (stage, slow)
+     - -0.364 ns
+     - +163 ps slow, +30 ps fast
+     - not run
+     - 0 router, deck not run
+     - not measured
+     - fourth_pass.rst
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
-the databases of the runs full-asap7-2 and full-sg13g2-2.
+the databases of the runs full-asap7-4 and full-sg13g2-4.
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.
