@@ -338,12 +338,12 @@ What is still open
 - The stage must keep a round only where it lowers the predicted lane
   skew without new slew misses, and check the slew of moved registers.
   Neither is done yet.
-- The ECO stage now calls the moved procs in ``flow/post_route.tcl``. It
-  was run on ASAP7 only up to its report before the repair (extraction,
-  slack, paths), which gave the balance's figures (-21.428 ps setup,
-  -2.651 ps hold at FF). Its rounds have not run since the move, though
-  the balance stage ran ``keep_layout``, ``legalize_changed`` and
-  ``route_changed`` three times.
+- The ECO stage now calls the moved procs in ``flow/post_route.tcl``.
+  After the move it ran end to end on a copy of the fourth pass's routed
+  ASAP7 database and gave the figures of the fourth pass's own ECO before
+  the move: setup +9.736 ps, hold +7.598 ps at SS and +5.991 ps at FF,
+  no slew or capacitance miss, 334 nets routed again. SG13G2's ECO has not
+  run since the move.
 - Not run on any balanced database: fill, final, the sign-off command,
   DRC, LVS and antennas. The timing figures are the stage's own
   extraction, which matched sign-off within 3 ps in the ECO record.
