@@ -390,6 +390,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, deck not run
      - not measured
      - fourth_pass.rst
+   * - full-asap7-4
+     - wus_asap7
+     - sign-off, fourth pass at 1054533 with --record, SIGNOFF PASS
+     - +9.6 ps (sign-off, SS)
+     - 0
+     - +6.0 ps FF
+     - 0
+     - 0 router, 0 deck (16,511 stock markers)
+     - 9,700 um2 (64.9%)
+     - fourth_pass.rst
+   * - full-sg13g2-4
+     - wus_sg13g2
+     - sign-off, fourth pass at 1054533 with --record, SIGNOFF OPEN (setup)
+     - -0.096 ns (sign-off, slow)
+     - -0.096 ns
+     - +28.2 ps typical
+     - 0
+     - 0 router, 0 deck
+     - 1,334,455 um2 (67.9%)
+     - fourth_pass.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

@@ -2,36 +2,36 @@ name,figure,value
 wus_asap7,bench_decision_cycles,429
 wus_asap7,bench_lanes,2
 wus_asap7,bench_symbol_cycles,384
-wus_asap7,cell_area_um2,9688.03
+wus_asap7,cell_area_um2,9700.22
 wus_asap7,core_area_um2,15019.1
 wus_asap7,decision_margin_cycles,45
 wus_asap7,die_area_um2,15790.1
 wus_asap7,excepted_endpoints,1954
 wus_asap7,exceptions,6
-wus_asap7,hold_slack_ns,-0.002651
+wus_asap7,hold_slack_ns,0.005991
 wus_asap7,lane_symbol_cycles,768
 wus_asap7,max_delays_ns,5.50863
 wus_asap7,period_ns,1.01725
-wus_asap7,power_mw,16.2485
-wus_asap7,setup_slack_ns,-0.021428
+wus_asap7,power_mw,16.2563
+wus_asap7,setup_slack_ns,0.009556
 wus_asap7,synth_cells,57214
 wus_asap7,timed_endpoints,46502
-wus_asap7,wire_length_um,334081
+wus_asap7,wire_length_um,334265
 wus_sg13g2,bench_decision_cycles,429
 wus_sg13g2,bench_lanes,2
 wus_sg13g2,bench_symbol_cycles,384
-wus_sg13g2,cell_area_um2,1.35983e+06
+wus_sg13g2,cell_area_um2,1.33445e+06
 wus_sg13g2,core_area_um2,1.96565e+06
 wus_sg13g2,decision_margin_cycles,45
 wus_sg13g2,die_area_um2,2.04788e+06
 wus_sg13g2,excepted_endpoints,1954
 wus_sg13g2,exceptions,6
-wus_sg13g2,hold_slack_ns,-0.029555
+wus_sg13g2,hold_slack_ns,0.028188
 wus_sg13g2,lane_symbol_cycles,768
 wus_sg13g2,max_delays_ns,22.7127
 wus_sg13g2,period_ns,5.42534
-wus_sg13g2,power_mw,91.1895
-wus_sg13g2,setup_slack_ns,-1.09548
+wus_sg13g2,power_mw,78.8805
+wus_sg13g2,setup_slack_ns,-0.096369
 wus_sg13g2,synth_cells,57086
 wus_sg13g2,timed_endpoints,46502
-wus_sg13g2,wire_length_um,4.34189e+06
+wus_sg13g2,wire_length_um,4.3121e+06

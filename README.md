@@ -18,42 +18,40 @@ hardened as two flat macros:
 
 ## Status
 
-Not signed off. The RTL was frozen at commit b5b8599 (LANES = 2) and changed
-after freeze at 9b2d081 and 5aab866, for reasons from the sign-off reports
-(doc/specification.rst, RTL freeze). The figures below come from `make
-signoff` at commit ebd301b in a fresh clone, the first run on the core fixed
-at freeze (runs/third_pass.rst). The later commits change only records and
-documents.
+Not signed off. wus_asap7 passes the sign-off command (SIGNOFF PASS) but not
+the project's own clock check. wus_sg13g2 ends SIGNOFF OPEN, with setup open
+on one endpoint. The RTL was frozen at commit b5b8599 (LANES = 2) and
+changed after freeze at 9b2d081 and 5aab866, for reasons from the sign-off
+reports (doc/specification.rst, RTL freeze). The figures below come from the
+fourth full pass at flow 1054533 (runs/fourth_pass.rst). Both levels were
+built in one clone from the clock tree on, with the earlier stages copied
+from a clone of the same inputs, and the sign-off command ran on each with
+`--record`, which renewed `runs/signoff.csv`. The later commits change
+records and documents, and move the ECO stage's procedures into
+`flow/post_route.tcl`, which gave the same ASAP7 figures when run again.
 
-The sign-off command left only open items on both levels. Its verdict was still SIGNOFF FAIL on both, because the pass made
-the `clocks` rows of `signoff/pending` stale (the port registers now meet
-their bound on both levels) and moved the recorded figures. Those rows are
-gone, and `runs/signoff.csv` was renewed with `--record` on the same
-databases.
-
-Closed by this pass: the port-register skew on both levels, the crossing
-balance of the project's clock check in both modes, the SG13G2 RTL proof
-(passed, with the cause of the earlier miss found, runs/rtl_proof.rst), and
-the ASAP7 grid on M8 and M9 with no strap on M3 to M7 (DRC clean, 0.51% IR
-drop).
+Closed by this pass:
+- ASAP7 setup, hold, slew and capacitance, by the post-route ECO stage,
+  now in the chain ahead of fill (runs/eco_stage.rst).
+- SG13G2 capacitance and utilization (67.9% against the window's 68%).
+- SG13G2 hold (-29.6 ps to +28.2 ps).
+- The ASAP7 shift-mode row of the clock check that held no clocked
+  register.
 
 Open (each with its figure in `signoff/pending`):
-- Setup at the slow corner: -21.4 ps on 6 ASAP7 endpoints and -1.096 ns on
-  141 SG13G2 endpoints. On SG13G2 the 48:1 symbol read's OR tree drives long
-  routed wires with single-drive gates; global routing estimated -0.076 ns.
-  The post-route ECO stage (`make eco`, runs/eco_stage.rst) is now in the
-  chain ahead of fill and keeps the best of its input and its rounds. Run
-  alone on copies of this pass's routed databases, it brought ASAP7 to
-  +7.5 ps of setup and +6.0 ps of hold at sign-off (timing group only), and
-  kept SG13G2's routed database, because its round lost 0.27 ns of setup.
-  No `make signoff` has run with it yet.
-- Hold: -2.7 ps at FF on 4 ASAP7 endpoints, -29.6 ps at fast on 8 SG13G2
-  scan paths.
-- Slew on 45 ASAP7 pins at FF and 1 at SS; capacitance on 5 SG13G2 pins.
-- Clock skew within a lane at slow: 58.1 ps (ASAP7, target 25 ps) and
-  0.182 ns (SG13G2, target 0.100 ns). In ASAP7's shift mode one region row of
-  the clock check holds no clocked register and fails.
-- SG13G2 utilization 69.2% against the 68% that the floorplan check allows.
+- SG13G2 setup at the slow corner, -96.4 ps on one endpoint (from
+  -1.096 ns on 141), in the 48:1 symbol read, whose capture clock arrives
+  0.41 ns before its launch clock inside the sequencer. The wire RC is now
+  fitted to the sign-off extraction, and wires over 300 um get repeaters
+  (runs/rc_correlation.rst).
+- Clock skew within a lane at slow, against 25 ps and 0.100 ns: ASAP7
+  56.7 and 37.1 ps, SG13G2 0.324 and 0.261 ns. SG13G2 also has 70 register
+  clock pins over the check's 0.150 ns slew. Both SG13G2 misses grew when its
+  tree moved to sg13g2_buf_4 for utilization. A post-route balance on
+  extracted arrivals was tried and missed the target
+  (runs/post_route_balance.rst).
+- Detailed routing repeats exactly only on a quiet machine
+  (runs/repeatability.rst).
 - The SG13G2 RTL proof has a time limit of the sign-off command's own that
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
@@ -64,33 +62,36 @@ Open (each with its figure in `signoff/pending`):
 
 | target | wus_asap7 | wus_sg13g2 | source |
 |---|---|---|---|
+| verdict of the sign-off command | SIGNOFF PASS | SIGNOFF OPEN | signoff run, 1054533 |
 | clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | -21.4 / +126.9 / +194.9 ps | -1.096 / +1.233 / +1.664 ns | signoff run, ebd301b |
-| setup TNS, func, slow | -0.063 ns (6 endpoints) | -33.53 ns (141 endpoints) | same |
-| setup WNS, shift, slow | +3.56 ns | +11.72 ns | same |
-| hold WNS, worst corner | -2.7 ps at FF (4 endpoints) | -29.6 ps at fast (8 endpoints) | same |
-| router violations, DRC, LVS | 0, 0 (16,515 stock-class markers), pass | 0, 0, pass | same |
+| setup WNS, func, slow / typical / fast | +9.6 / +127.7 / +193.4 ps | -0.096 / +1.094 / +1.533 ns | signoff run, 1054533 |
+| setup TNS, func, slow | 0 | -0.096 ns (1 endpoint) | same |
+| setup WNS, shift, slow | +3.55 ns | +10.88 ns | same |
+| hold WNS, worst corner | +6.0 ps at FF | +28.2 ps at typical | same |
+| slew, capacitance, fanout | pass | pass | same |
+| router violations, DRC, LVS | 0, 0 (16,511 stock-class markers), pass | 0, 0, pass (DRC 5,373 s) | same |
 | antenna | no rules | pass | same |
-| static IR drop (at most 3% / 2%) | 0.51% | 0.07% | same |
-| power at the workload, typical | 16.25 mW (leakage 0.059 mW) | 91.19 mW (leakage 0.019 mW, clock 35.0 mW) | same; SG13G2 from the record run on the same database |
+| static IR drop (at most 3% / 2%) | 0.51% | 0.05% | same |
+| power at the workload, typical | 16.26 mW (leakage 0.059 mW) | 78.88 mW (leakage 0.018 mW, clock 22.2 mW) | same |
 | die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
-| utilization of the core, final | 64.5% | 69.2% | check_floorplan, ebd301b |
-| cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis, ebd301b |
-| placed cells, final | 64,280 | 72,935 | signoff run, ebd301b |
-| SLVT share (at most 25%) | 0.09% (RVT 51.9%) | one Vt | check_vt_mix, ebd301b |
-| clock skew, whole die, slow | 57.0 ps | 0.335 ns | signoff run, ebd301b |
-| port register skew, slow (limit) | 38.5 ps (50.9 ps) | 183.4 ps (300 ps) | signoff run, ebd301b |
-| skew within a lane, slow (25 ps / 100 ps) | 58.1 ps, 36.1 ps | 0.182 ns, 0.152 ns | check_clocks, ebd301b |
-| region mean against the port registers' mean (25 ps / 150 ps) | within 17.4 ps | within 0.129 ns | same |
-| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps) | -8.4 ps func, +1.4 ps shift, slow | -48 ps slow, +12 ps fast | same |
-| hold buffers, final | 2,562 | 269 | count on final.odb, ebd301b |
+| utilization of the core, final (57% to 68%) | 64.6% | 67.9% | check_floorplan, 1054533 |
+| cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis |
+| placed cells, final | 64,443 | 75,178 | signoff run, 1054533 |
+| SLVT share (at most 25%) | 0.10% (RVT 52.1%) | one Vt | check_vt_mix, 1054533 |
+| clock insertion and skew, whole die, slow | 0.55 ns, 56.7 ps | 4.31 ns, 0.426 ns | signoff run, 1054533 |
+| port register skew, slow (limit) | 38.6 ps (50.9 ps) | 130.6 ps (300 ps) | same |
+| skew within a lane, slow (25 ps / 100 ps) | 56.7 ps, 37.1 ps | 0.324 ns, 0.261 ns | check_clocks, 1054533 |
+| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | 70 pins over, worst 0.198 ns | same |
+| region mean against the port registers' mean (25 ps / 150 ps) | pass | pass | same |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -5.8 ps func, +7.4 ps shift | -63 ps func, -60 ps shift | same |
+| hold buffers, final | 2,721 | 116 | count on final.odb, 1054533 |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | bench run workload |
-| bench items passing | 16 of 16 | 16 of 16 | signoff run, ebd301b |
+| bench items passing | 16 of 16 | 16 of 16 | signoff run, 1054533 |
 | line and branch coverage (at least 90%) | 100%, 99.5% | 100%, 99.5% | same |
-| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, ebd301b |
-| control outputs known after reset (four-state) | pass | pass | check_reset, ebd301b |
-| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, ebd301b |
+| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, 1054533 |
+| control outputs known after reset (four-state) | pass | pass | check_reset, 1054533 |
+| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, 1054533 |
 
 ## Layout of the repository
 
