@@ -112,7 +112,7 @@ Open (each with its figure in `signoff/pending`):
 
 The flow needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog
 13 (the reset check fails on Icarus 12, which leaves the kit models' timing
-checks undriven), Python 3, KLayout's Python module (`$PYTHON_EXE`, for the
+checks undriven), Python 3 (with numpy for `make fit-rc`), KLayout's Python module (`$PYTHON_EXE`, for the
 GDS, the picture and the TopMetal2 check), the OpenROAD flow scripts'
 platform files for asap7 and ihp-sg13g2 (`$FLOW_HOME/platforms`), and the
 installed sign-off command `signoff`, which is the project's sign-off: only
@@ -133,6 +133,7 @@ make route LEVEL=wus_asap7           # global and detailed routing
 make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing
 make final LEVEL=wus_asap7           # fill and final database, from the ECO's database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
+make fit-rc LEVEL=wus_sg13g2         # fit flow/sg13g2_rc.tcl to a routed build's sign-off extraction
 make signoff                         # both levels to GDS, the sign-off command and the own checks
 SIGNOFF_OPTIONS=--record make signoff # the same, renewing runs/signoff.csv from the run's figures
 python3 model/gen_cases.py --check   # the committed cases match the model
