@@ -212,7 +212,7 @@ $(OUT)/fill.digest: $(OUT)/8_eco.odb flow/fill.tcl $(STAGE_TOOLS) FORCE
 $(OUT)/9_fill.odb: $(OUT)/fill.digest
 	$(OPENROAD) -log $(OUT)/fill.log flow/fill.tcl
 
-# final database, netlists, abstract and parasitics
+# final database and DEF
 final: $(OUT)/final.odb
 
 $(OUT)/final.digest: $(OUT)/9_fill.odb flow/final.tcl $(STAGE_TOOLS) FORCE
@@ -227,12 +227,46 @@ gds: $(OUT)/final.gds
 $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	$${PYTHON_EXE:-python3} flow/gds.py
 
-# hand-off views: Liberty at each sign-off corner, constraints by mode
+# hand-off views from the final database
+VIEWS = $(OUT)/views
 CORNERS = slow typical fast
-views: $(foreach corner,$(CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/final.gds
-	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL).sdc $(OUT)/views/
-	cp $(OUT)/final.gds $(OUT)/views/$(LEVEL).gds
-	ls -l $(OUT)/views
+MODES = func shift
+MODELS = $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
-$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/final.odb flow/views.tcl
-	CORNER=$* $(OPENROAD) -log $(OUT)/views_$*.log flow/views.tcl
+# An ECO level keeps the constraints of the level that it changes
+VIEW_SDC = $(firstword $(foreach name,$(LEVEL) $(LEVEL:_eco=),$(if $(wildcard constraints/$(name)_func.sdc),$(name))))
+
+views: $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(MODELS) \
+       $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \
+       $(foreach mode,$(MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc)
+	ls -l $(VIEWS)
+
+$(VIEWS)/$(LEVEL).gds: $(OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract and netlists
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL)_power.v &: $(OUT)/final.odb flow/abstract.tcl $(STAGE_TOOLS)
+	@mkdir -p $(@D)
+	VIEWS=$(VIEWS) $(OPENROAD) -log $(OUT)/views_abstract.log flow/abstract.tcl
+
+# parasitics, extracted once as at sign-off and scaled for each corner by
+# the kit's capacitance scale
+$(VIEWS)/$(LEVEL)_typical.spef: $(OUT)/final.odb flow/extract.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(OUT)/views_extract.log flow/extract.tcl
+
+$(VIEWS)/$(LEVEL)_slow.spef $(VIEWS)/$(LEVEL)_fast.spef: $(VIEWS)/$(LEVEL)_%.spef: $(VIEWS)/$(LEVEL)_typical.spef flow/corner_spef.tcl flow/post_route.tcl $(SETTINGS)
+	VIEWS=$(VIEWS) CORNER=$* tclsh flow/corner_spef.tcl
+
+# constraints by mode, each with the shared part read in, so that the file
+# stands alone
+$(VIEWS)/$(LEVEL)_%.sdc: constraints/$(VIEW_SDC)_%.sdc constraints/$(VIEW_SDC).sdc
+	@mkdir -p $(@D)
+	sed -e '\|^source constraints/$(VIEW_SDC).sdc$$|{r constraints/$(VIEW_SDC).sdc' -e 'd;}' $< > $@
+	! grep -n '^source constraints/' $@
+
+# timing models, each in a session with only its own corner loaded; each
+# session also writes the corner's model of earliest arrivals (_min.lib)
+$(MODELS): $(VIEWS)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/$(LEVEL)_func.sdc flow/views.tcl $(SETTINGS)
+	VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) -log $(OUT)/views_$*.log flow/views.tcl

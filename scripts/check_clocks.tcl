@@ -28,9 +28,10 @@ if {$kit eq "asap7" && $mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Read extracted parasitics where given, else estimate them from placement
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+# Read the corner's extracted parasitics where a folder of views is given,
+# else estimate them from placement
+if {[info exists ::env(VIEWS)]} {
+  read_spef $::env(VIEWS)/${level}_$corner.spef
 } else {
   set_wire_models
   if {$kit eq "asap7"} {
