@@ -270,3 +270,11 @@ $(VIEWS)/$(LEVEL)_%.sdc: constraints/$(VIEW_SDC)_%.sdc constraints/$(VIEW_SDC).s
 # session also writes the corner's model of earliest arrivals (_min.lib)
 $(MODELS): $(VIEWS)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/$(LEVEL)_func.sdc flow/views.tcl $(SETTINGS)
 	VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) -log $(OUT)/views_$*.log flow/views.tcl
+
+# the views' own test: pins, timing models against the flat block, and
+# pin shapes against the GDS
+.PHONY: check-views check-views-only
+check-views: views check-views-only
+
+check-views-only:
+	$${PYTHON_EXE:-python3} scripts/check_views

@@ -42,7 +42,7 @@ read_sdc $out/views_${corner}_input.sdc
 read_spef $views/${level}_$corner.spef
 
 # Find each constrained port's clock, and each clock's source port
-write_sdc -no_timestamp $out/views_${corner}_read.sdc
+write_sdc -no_timestamp -digits 6 $out/views_${corner}_read.sdc
 set handle [open $out/views_${corner}_read.sdc]
 set written [split [read $handle] "\n"]
 close $handle
