@@ -141,8 +141,9 @@ flip-flops outside the chains.
 Hand-off views
 --------------
 
-``make views LEVEL=wus_asap7`` (or ``wus_sg13g2``) builds the level from its
-RTL to GDS and writes the views to ``build/LEVEL/views/``.
+``make views LEVEL=wus_asap7`` (or ``wus_sg13g2``, or ``wus_asap7_eco``)
+builds the level from its RTL to its final database and GDS, and writes the
+views from them to ``build/LEVEL/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -150,26 +151,120 @@ RTL to GDS and writes the views to ``build/LEVEL/views/``.
    * - View
      - File
    * - layout
-     - ``LEVEL.gds``, streamed from the final database with the kit's cell layouts
+     - ``LEVEL.gds``, streamed from the final DEF with the kit's cell layouts
    * - abstract
-     - ``LEVEL.lef``, with the occupied routing layers blocked over the whole macro
+     - ``LEVEL.lef``
    * - netlist
-     - ``LEVEL.v`` without tap and fill cells, ``LEVEL_power.v`` with supply pins
-   * - timing models
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, one corner each
+     - ``LEVEL.v`` without tap and fill cells, ``LEVEL_power.v`` with
+       every cell and the supply pins
    * - parasitics
-     - ``LEVEL.spef``, extracted with the kit's OpenRCX rules
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+   * - timing models
+     - ``LEVEL_CORNER.lib`` (latest arrivals) and ``LEVEL_CORNER_min.lib``
+       (earliest arrivals) for each corner
    * - constraints
-     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, each reading ``LEVEL.sdc``
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, each complete in itself
 
-Each timing model is written in a session that loads only its own corner,
-because a second corner's delays leak into the model when both are loaded.
-The inputs are driven ideally while the model is written, so that the chip's
-own driver is not counted twice. The constraints call ``at_mean_arrival``
-from the sign-off command's SDC helpers to count the port budgets from the
-mean clock arrival at the registers, so read them where that helper is
-installed, or replace each call with the clock's insertion from the timing
-model.
+The views cover the sign-off corners below. The SPEF of a corner is the
+sign-off extraction of the final database, with its capacitance unit
+scaled as the sign-off command scales it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - wus_asap7
+     - wus_sg13g2
+   * - slow
+     - SS, 0.63 V, 100 C, capacitance times 1.0
+     - 1.08 V, 125 C, capacitance times 1.12
+   * - typical
+     - TT, 0.70 V, 25 C, capacitance times 1.0
+     - 1.20 V, 25 C, capacitance times 1.0
+   * - fast
+     - FF, 0.77 V, 0 C, capacitance times 1.0
+     - 1.32 V, -40 C, capacitance times 0.88
+
+Abstract
+~~~~~~~~
+
+The signal pins lie on the edges given under Placement in the chip: pins
+on the long edges are on the vertical pin layer (M5 on wus_asap7, Metal2 on
+wus_sg13g2) and pins at the west end on the horizontal one (M4, Metal3).
+The supply pins ``VDD`` and ``VSS`` are the grid's straps across the macro,
+on M9 or TopMetal1. Every routing layer below the supply pins is obstructed
+over the whole macro, with each signal pin and a spacing halo around it cut
+out, so that the chip's router reaches every pin from outside the macro and
+nowhere else. On wus_asap7 the via enclosures at the ends of the M9 straps
+reach 11 nm past the pins, and those slivers are obstructed too.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that loads only its own corner
+and that corner's SPEF, with the inputs driven ideally. Read both models of
+a corner, the latest for setup and the earliest for hold::
+
+   read_liberty -max wus_asap7_slow.lib
+   read_liberty -min wus_asap7_slow_min.lib
+
+They differ only in their clock-to-output delays. One table cannot hold
+both, and an output's earliest change can come well before its latest,
+because several outputs are gated by their domain's reset synchronizer,
+whose path is longer than the data's. The two differ by up to 0.34 ns on
+wus_asap7 at SS and 2.9 ns on wus_sg13g2 at slow (``axi_bvalid``).
+
+Time the models with propagated clocks. Each clock pin carries the macro's
+clock insertion delay as a clock tree path, and with ideal clocks OpenSTA
+moves the macro's clock pin earlier by that delay.
+
+The setup and hold values already include the block's own 5% derates on its
+internal paths. The clock-to-output delays include none, so apply the chip's
+derates to the macro's delays as to any cell, and none to its checks
+(``set_timing_derate -cell_delay``, not ``-cell_check``). The setup and hold
+values are scalars for an ideal input edge, and the clock-to-output delays
+are tables of the output load. The reset pins keep the arcs of the model
+writer, since the chip bounds them with its own maximum delay.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints call ``at_mean_arrival`` from the sign-off command's SDC
+helpers to count the port budgets from the mean clock arrival at the
+registers, so read them where that helper is installed, or replace each
+call with the clock's insertion from the timing model.
+
+Testing the views
+~~~~~~~~~~~~~~~~~
+
+``make check-views LEVEL=...`` builds the views and tests them, and ``make
+check-views-only`` tests views already built (``VIEWS`` names another
+folder, ``--only`` and ``--corners`` pick parts). The test checks that:
+
+- the abstract and both netlists read into OpenROAD with the kit's cells
+  and agree on pin names, directions and bus widths, that the supply pins
+  are on M9 or TopMetal1 only, that each signal pin is on its edge and
+  layer, and that the obstructions cover at least 99% of every routing
+  layer below the supply pins without touching a pin;
+- each corner's models state that corner's voltage and temperature, have
+  the netlist's pins, and, in a Verilog wrapper around the macro, give every
+  ``re_``, ``dec_``, ``irq``, ``axi_`` and ``scan_`` port the same setup
+  and hold slack as the flat block at that corner, within 2 ps on
+  wus_asap7 and 0.0125 ns on wus_sg13g2;
+- every pin of the abstract has the same layer and box in the GDS, under a
+  label of its own name, no GDS pin is left over, and every shape on the
+  supply pin layer lies in a supply pin or an obstruction.
+
+Both sides of the timing comparison start each port's delay at zero from its
+own clock, with no uncertainty, the derates of the constraints and the load
+of the constraints on every output. The flat side is the final database with
+the corner's SPEF and Liberty. The tolerance is a quarter of the hold
+uncertainty (8 ps and 50 ps), the smallest margin that the constraints keep
+at the boundary, so that a model error within it uses at most a quarter of
+that margin in the chip's timing. The models take their setup and hold
+values from the flat block and only the load tables of the clock-to-output
+delays interpolate, so the differences found stay well inside it (run record
+"Hand-off views and their test").
 
 Each level is flat: it holds no hardened partition, so the sign-off
 command's timing of a level is its flat timing, and no separate flat timing

@@ -410,6 +410,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,334,455 um2 (67.9%)
      - fourth_pass.rst
+   * - views-asap7-4
+     - wus_asap7
+     - hand-off views and make check-views on the final database of full-asap7-4, flow 01016ef, PASS
+     - as full-asap7-4
+     - as full-asap7-4
+     - as full-asap7-4
+     - as full-asap7-4
+     - as full-asap7-4
+     - as full-asap7-4
+     - views.rst
+   * - views-sg13g2-4
+     - wus_sg13g2
+     - hand-off views and make check-views on the final database of full-sg13g2-4, flow 01016ef, PASS
+     - as full-sg13g2-4
+     - as full-sg13g2-4
+     - as full-sg13g2-4
+     - as full-sg13g2-4
+     - as full-sg13g2-4
+     - as full-sg13g2-4
+     - views.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

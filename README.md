@@ -133,6 +133,7 @@ make route LEVEL=wus_asap7           # global and detailed routing
 make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing
 make final LEVEL=wus_asap7           # fill and final database, from the ECO's database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
+make check-views LEVEL=wus_asap7     # the views' own test
 make fit-rc LEVEL=wus_sg13g2         # fit flow/sg13g2_rc.tcl to a routed build's sign-off extraction
 make signoff                         # both levels to GDS, the sign-off command and the own checks
 SIGNOFF_OPTIONS=--record make signoff # the same, renewing runs/signoff.csv from the run's figures
@@ -143,3 +144,16 @@ Each stage writes a checkpoint database under `build/LEVEL/` and runs again
 only when the content of its inputs changes. Placement, clock trees and
 global routing run at four threads (`THREADS`) and detailed routing at eight
 (`ROUTE_THREADS`), so that a run repeats exactly.
+
+`make views` writes the hand-off views of a level from its final database
+and GDS into `build/LEVEL/views/`: the GDS, the LEF abstract, the netlist
+with and without supply pins, SPEF and Liberty models (latest and earliest
+arrivals) at the slow, typical and fast corners, and the SDC of each mode.
+The rules read nothing else of the level, so they serve `wus_asap7_eco` as
+well. `make check-views` (or `make check-views-only` on views already
+built) reads the abstract and both netlists into OpenROAD with the kit's
+cells, times a wrapper around each corner's models against the flat block
+at that corner, and compares the abstract's pin shapes with the GDS. It
+takes a few minutes per level and fails on any disagreement beyond the
+tolerance that the integration notes give, together with the way to read
+the models.
