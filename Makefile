@@ -259,7 +259,7 @@ $(VIEWS)/$(LEVEL)_typical.spef: $(OUT)/final.odb flow/extract.tcl $(SETTINGS)
 $(VIEWS)/$(LEVEL)_slow.spef $(VIEWS)/$(LEVEL)_fast.spef: $(VIEWS)/$(LEVEL)_%.spef: $(VIEWS)/$(LEVEL)_typical.spef flow/corner_spef.tcl flow/post_route.tcl $(SETTINGS)
 	VIEWS=$(VIEWS) CORNER=$* tclsh flow/corner_spef.tcl
 
-# constraints by mode, each with the shared part read in, so that the file
+# constraints by mode, each with the common part read in, so that the file
 # stands alone
 $(VIEWS)/$(LEVEL)_%.sdc: constraints/$(VIEW_SDC)_%.sdc constraints/$(VIEW_SDC).sdc
 	@mkdir -p $(@D)

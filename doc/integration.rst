@@ -230,9 +230,10 @@ Constraints
 ~~~~~~~~~~~
 
 The constraints call ``at_mean_arrival`` from the sign-off command's SDC
-helpers to count the port budgets from the mean clock arrival at the
-registers, so read them where that helper is installed, or replace each
-call with the clock's insertion from the timing model.
+procedures (``/opt/signoff/sdc.tcl``) to count the port budgets from the
+mean clock arrival at the registers, so read them where the sign-off
+command is installed, or replace each call with the clock's insertion from
+the timing model.
 
 Testing the views
 ~~~~~~~~~~~~~~~~~

@@ -79,7 +79,7 @@ against the flat block:
   voltages.
 
 The constraints of the views sourced ``constraints/LEVEL.sdc`` by a path in
-the project, and each mode's file now holds the shared part itself.
+the project, and each mode's file now holds the common part itself.
 
 Two faults of the test itself showed on the way. OpenSTA times ``clk_axi``
 to ``clk_core`` 50 ps short on SG13G2 when the constraints are written back
@@ -88,8 +88,9 @@ with four digits::
    Warning 1010: No common period was found between clocks clk_axi and clk_core.
 
 The test writes them with six digits, and now fails on any warning of the
-wrapper's session. And the constraints' helper refuses to replace a port
-delay that has a reference pin::
+wrapper's session. Also, the sign-off command's SDC procedures, which the
+constraints read, refuse to replace a port delay that has a reference
+pin::
 
    Error: check_views_flat.tcl, 56 axi_araddr[0] already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
 
