@@ -239,8 +239,10 @@ Testing the views
 ~~~~~~~~~~~~~~~~~
 
 ``make check-views LEVEL=...`` builds the views and tests them, and ``make
-check-views-only`` tests views already built (``VIEWS`` names another
-folder, ``--only`` and ``--corners`` pick parts). The test checks that:
+check-views-only`` tests views already built. The test is
+``scripts/check_views``, which takes another folder of views from
+``VIEWS`` and a choice of parts and corners from ``--only`` and
+``--corners``. It checks that:
 
 - the abstract and both netlists read into OpenROAD with the kit's cells
   and agree on pin names, directions and bus widths, that the supply pins
