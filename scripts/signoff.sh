@@ -73,6 +73,7 @@ for level in $built; do
   own $level check_reset NETLIST=$out/views/$level.v scripts/check_reset
   own $level check_floorplan DATABASE=$out/final.odb make --no-print-directory check-floorplan-only
   own $level check_clocks DATABASE=$out/final.odb VIEWS=$out/views make --no-print-directory check-clocks-only
+  own $level check_views make --no-print-directory check-views-only
   case $level in
     wus_asap7) own $level check_vt_mix DATABASE=$out/final.odb scripts/check_vt_mix ;;
     wus_sg13g2) own $level check_top_metal2 GDS=$out/final.gds ${PYTHON_EXE:-python3} scripts/check_top_metal2 ;;
