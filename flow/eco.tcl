@@ -120,24 +120,11 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   lassign [keep_layout $block] placed pins_before
 
   # Repair slew, capacitance, setup and hold
-  # A repair stops on RSZ-0074 where it cannot build a buffer tree from a
-  # routed net's global route, as SG13G2's setup repair in the fourth pass's
-  # first round and its design repair in the second did. Setup repair then
-  # runs again without buffering, and the others are reported and skipped.
   global_route -start_incremental
-  if {[catch {repair_design} failure]} {
-    puts "Design repair stopped: $failure"
-  }
+  repair_around_unrouted "Design repair" repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
-  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin} failure]} {
-    puts "Setup repair stopped: $failure"
-    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering} failure]} {
-      puts "Setup repair without buffering stopped: $failure"
-    }
-  }
-  if {[catch {repair_timing -hold -hold_margin $hold_margin} failure]} {
-    puts "Hold repair stopped: $failure"
-  }
+  repair_around_unrouted "Setup repair" [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
+  repair_around_unrouted "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
 
   # Legalize the new and resized cells, and route the changed nets again
   legalize_changed $block $placed

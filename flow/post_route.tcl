@@ -292,3 +292,32 @@ proc route_changed {block pins_before report end_iteration} {
   set_thread_count $::env(THREADS)
   return [list $changed $violations]
 }
+
+# Run a repair, and where it stops on RSZ-0074 at a net whose global route
+# misses some of its pins, leave that net and its driver out and run it
+# again. The repair cannot time such a net, and one such net stopped every
+# setup repair of SG13G2's ECO on the fifth pass's routed database.
+proc repair_around_unrouted {title command} {
+  set skipped {}
+  while 1 {
+    if {![catch {uplevel #0 $command} failure]} {
+      return
+    }
+    if {![regexp {RSZ-0074.* net '([^']+)'} $failure -> name] || $name in $skipped || [llength $skipped] >= 20} {
+      puts "$title stopped: $failure"
+      return
+    }
+    puts "$title leaves out net $name, whose global route misses pins (RSZ-0074)"
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $net]} {
+      puts "$title stopped: no net $name to leave out"
+      return
+    }
+    set_dont_touch $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set_dont_touch [get_cells -of_objects $pin]
+    }
+    lappend skipped $name
+  }
+}
+
