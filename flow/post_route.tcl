@@ -300,10 +300,15 @@ proc route_changed {block pins_before report end_iteration} {
 proc repair_around_unrouted {title command} {
   set skipped {}
   while 1 {
-    if {![catch {uplevel #0 $command} failure]} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} failure]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {RSZ-0074.* net '([^']+)'} $failure -> name] || $name in $skipped || [llength $skipped] >= 20} {
+
+    # Read the net from the message, since the error carries only its code
+    if {![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name] || $name in $skipped || [llength $skipped] >= 20} {
       puts "$title stopped: $failure"
       return
     }
