@@ -293,13 +293,13 @@ proc route_changed {block pins_before report end_iteration} {
   return [list $changed $violations]
 }
 
-# Run a repair, and where it stops on RSZ-0074 at a net whose global route
-# misses some of its pins, leave that net and its driver out and run it
-# again. The repair cannot time such a net, and one such net stopped every
-# setup repair of SG13G2's ECO on the fifth pass's routed database.
+# Run a repair, and where it stops on RSZ-0074 at a net whose stored global
+# route misses some of its pins, route every net globally again and run the
+# repair once more. The repair cannot time such a net, and one such net,
+# net26524 of the fifth pass's routed SG13G2 database, stopped every setup
+# repair of its ECO. Its own wires and the other nets' detailed routes stay.
 proc repair_around_unrouted {title command} {
-  set skipped {}
-  while 1 {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {uplevel #0 $command} failure]
     set output [utl::teeStringEnd]
@@ -308,21 +308,13 @@ proc repair_around_unrouted {title command} {
     }
 
     # Read the net from the message, since the error carries only its code
-    if {![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name] || $name in $skipped || [llength $skipped] >= 20} {
-      puts "$title stopped: $failure"
-      return
+    if {$attempt == 2 || ![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name]} {
+      break
     }
-    puts "$title leaves out net $name, whose global route misses pins (RSZ-0074)"
-    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $net]} {
-      puts "$title stopped: no net $name to leave out"
-      return
-    }
-    set_dont_touch $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set_dont_touch [get_cells -of_objects $pin]
-    }
-    lappend skipped $name
+    puts "$title stopped at net $name, whose global route misses pins (RSZ-0074), so every net is routed globally again"
+    global_route -end_incremental
+    global_route -allow_congestion
+    global_route -start_incremental
   }
+  puts "$title stopped: $failure"
 }
-
