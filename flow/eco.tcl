@@ -121,10 +121,13 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
 
   # Repair slew, capacitance, setup and hold
   global_route -start_incremental
-  repair_around_unrouted "Design repair" repair_design
+  repair_or_fall_back "Design repair" repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
-  repair_around_unrouted "Setup repair" [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
-  repair_around_unrouted "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
+
+  # Fall back to sizing alone where setup repair stops
+  set setup_repair [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
+  repair_or_fall_back "Setup repair" $setup_repair [concat $setup_repair -sequence sizeup]
+  repair_or_fall_back "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
 
   # Legalize the new and resized cells, and route the changed nets again
   legalize_changed $block $placed

@@ -293,28 +293,20 @@ proc route_changed {block pins_before report end_iteration} {
   return [list $changed $violations]
 }
 
-# Run a repair, and where it stops on RSZ-0074 at a net whose stored global
-# route misses some of its pins, route every net globally again and run the
-# repair once more. The repair cannot time such a net, and one such net,
-# net26524 of the fifth pass's routed SG13G2 database, stopped every setup
-# repair of its ECO. Its own wires and the other nets' detailed routes stay.
-proc repair_around_unrouted {title command} {
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {uplevel #0 $command} failure]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-
-    # Read the net from the message, since the error carries only its code
-    if {$attempt == 2 || ![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name]} {
-      break
-    }
-    puts "$title stopped at net $name, whose global route misses pins (RSZ-0074), so every net is routed globally again"
-    global_route -end_incremental
-    global_route -allow_congestion
-    global_route -start_incremental
+# Run a repair, and where it stops, run its fallback. A repair stops on
+# RSZ-0074 where it cannot build a tree from a net's stored global route.
+# On the fifth pass's routed SG13G2 database one such net, net26524, stopped
+# every setup repair, with buffering or without, and a new global route of
+# every net did not mend it.
+proc repair_or_fall_back {title command {fallback {}}} {
+  if {![catch {uplevel #0 $command} failure]} {
+    return
   }
   puts "$title stopped: $failure"
+  if {![llength $fallback]} {
+    return
+  }
+  if {[catch {uplevel #0 $fallback} failure]} {
+    puts "$title, fallback, stopped: $failure"
+  }
 }
