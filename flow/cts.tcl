@@ -47,6 +47,7 @@ switch $kit {
     set gate_slew_target 50
     set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     set leaf_slew_target 50
+    set own_wire_cells 1
   }
   sg13g2 {
     set tree_options {-buf_list {sg13g2_buf_4}
@@ -64,8 +65,9 @@ switch $kit {
     set gate_cell_format sg13g2_slgcp_%s
     set gate_output_pin GCLK
     set gate_slew_target 0.125
-    set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8}
+    set leaf_sizes {}
     set leaf_slew_target 0.135
+    set own_wire_cells 0
   }
 }
 
@@ -78,20 +80,26 @@ set tree_buffers [dict get [list {*}$tree_options] -buf_list]
 set start [clock seconds]
 clock_tree_synthesis {*}$tree_options -sink_clustering_enable -apply_ndr none
 
-# Buffer long clock wires with the tree's own cells. Left to its default
-# the repair took BUFx2 and BUFx3, and the fourth pass's latest lane 0 group
-# on ASAP7 sat behind two of them.
-set wire_cells [concat $tree_buffers [dict get [list {*}$tree_options] -root_buf]]
+# Buffer long clock wires, on ASAP7 with the tree's own cells. Left to its
+# default the repair took BUFx2 and BUFx3 there, and the fourth pass's latest
+# lane 0 group sat behind two of them. SG13G2 keeps the default, because the
+# same change there, with the leaf sizing below, left its lane skew as it
+# was and its setup 0.1 ns worse after global routing in the fifth pass.
 set other_buffers {}
-foreach cell [get_lib_cells *] {
-  if {[$cell is_buffer] && [get_name $cell] ni $wire_cells} {
-    lappend other_buffers $cell
+if {$own_wire_cells} {
+  set wire_cells [concat $tree_buffers [dict get [list {*}$tree_options] -root_buf]]
+  foreach cell [get_lib_cells *] {
+    if {[$cell is_buffer] && [get_name $cell] ni $wire_cells} {
+      lappend other_buffers $cell
+    }
   }
+  set_dont_use $other_buffers
 }
-set_dont_use $other_buffers
 repair_clock_nets -max_wire_length $clock_wire_limit
-unset_dont_use $other_buffers
-set_dont_use $resizer_dont_use
+if {[llength $other_buffers]} {
+  unset_dont_use $other_buffers
+  set_dont_use $resizer_dont_use
+}
 
 # Tell whether a clock net reaches its clock port through buffers and
 # inverters alone, so that no register behind a clock gate leaves its gate
@@ -193,13 +201,12 @@ set_propagated_clock [all_clocks]
 estimate_routed
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
 
-# Upsize each tree buffer whose register clock pins miss the slew target.
-# On SG13G2 the sg13g2_buf_4 leaves of some pair bank entries left 70 clock
-# pins over 0.150 ns at slow in the fourth pass, and global-route estimates
-# read those slews within 10% of the extraction.
+# Upsize each tree buffer whose register clock pins miss the slew target,
+# where the kit lists sizes. Global-route estimates read SG13G2's clock-pin
+# slews within 10% of the extraction, but its sizing is left out (above).
 set upsized_leaves 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $leaf_slew_target} {
+  if {![llength $leaf_sizes] || [get_property $pin slew_max] <= $leaf_slew_target} {
     continue
   }
   set clock_iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]

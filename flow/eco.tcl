@@ -124,9 +124,10 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   repair_or_fall_back "Design repair" repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
 
-  # Fall back to sizing alone where setup repair stops
+  # Fall back to repair without buffering, then to sizing alone, where
+  # setup repair stops
   set setup_repair [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
-  repair_or_fall_back "Setup repair" $setup_repair [concat $setup_repair -sequence sizeup]
+  repair_or_fall_back "Setup repair" $setup_repair [concat $setup_repair -skip_buffering] [concat $setup_repair -sequence sizeup]
   repair_or_fall_back "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
 
   # Legalize the new and resized cells, and route the changed nets again

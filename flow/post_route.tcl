@@ -293,20 +293,20 @@ proc route_changed {block pins_before report end_iteration} {
   return [list $changed $violations]
 }
 
-# Run a repair, and where it stops, run its fallback. A repair stops on
-# RSZ-0074 where it cannot build a tree from a net's stored global route.
-# On the fifth pass's routed SG13G2 database one such net, net26524, stopped
-# every setup repair, with buffering or without, and a new global route of
-# every net did not mend it.
-proc repair_or_fall_back {title command {fallback {}}} {
+# Run a repair, and where it stops, run each fallback in turn until one
+# runs through. A repair stops on RSZ-0074 where it cannot build a tree from
+# a net's stored global route. On the fifth pass's routed SG13G2 database
+# one such net, net26524, stopped every setup repair, with buffering or
+# without, and a new global route of every net did not mend it.
+proc repair_or_fall_back {title command args} {
   if {![catch {uplevel #0 $command} failure]} {
     return
   }
   puts "$title stopped: $failure"
-  if {![llength $fallback]} {
-    return
-  }
-  if {[catch {uplevel #0 $fallback} failure]} {
-    puts "$title, fallback, stopped: $failure"
+  foreach fallback $args {
+    if {![catch {uplevel #0 $fallback} failure]} {
+      return
+    }
+    puts "$title, fallback [lsearch -exact $args $fallback], stopped: $failure"
   }
 }
