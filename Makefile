@@ -6,6 +6,7 @@ LEVELS = wus_asap7 wus_sg13g2
 
 KIT_wus_asap7 = asap7
 KIT_wus_sg13g2 = sg13g2
+KIT_wus_asap7_eco = asap7
 KIT = $(KIT_$(LEVEL))
 OUT = build/$(LEVEL)
 
@@ -202,6 +203,28 @@ $(OUT)/eco.digest: $(OUT)/8_route.odb flow/eco.tcl flow/post_route.tcl flow/extr
 $(OUT)/8_eco.odb: $(OUT)/eco.digest
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 
+# leakage-recovery ECO: Vt swaps on the closed ASAP7 database, which the
+# final stage then takes in place of fill
+ECO_BASE_wus_asap7_eco = wus_asap7
+ECO_BASE = $(ECO_BASE_$(LEVEL))
+ECO_START = $(if $(ECO_BASE),build/$(ECO_BASE)/final.odb)
+FINAL_INPUT = $(if $(ECO_BASE),$(OUT)/9_leakage.odb,$(OUT)/9_fill.odb)
+export ECO_START FINAL_INPUT
+
+.PHONY: leakage-eco
+leakage-eco: $(OUT)/9_leakage.odb
+
+ifneq ($(ECO_BASE),)
+$(ECO_START): FORCE
+	$(MAKE) final LEVEL=$(ECO_BASE)
+endif
+
+$(OUT)/leakage.digest: $(ECO_START) flow/leakage.tcl flow/post_route.tcl flow/extract.tcl $(if $(ECO_BASE),$(wildcard constraints/$(ECO_BASE)*.sdc)) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/9_leakage.odb: $(OUT)/leakage.digest
+	$(OPENROAD) -log $(OUT)/leakage.log flow/leakage.tcl
+
 # fill
 .PHONY: fill
 fill: $(OUT)/9_fill.odb
@@ -215,7 +238,7 @@ $(OUT)/9_fill.odb: $(OUT)/fill.digest
 # final database, netlists, abstract and parasitics
 final: $(OUT)/final.odb
 
-$(OUT)/final.digest: $(OUT)/9_fill.odb flow/final.tcl $(STAGE_TOOLS) FORCE
+$(OUT)/final.digest: $(FINAL_INPUT) flow/final.tcl $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/final.odb: $(OUT)/final.digest

@@ -1,7 +1,7 @@
 # Final database and hand-off views
 
 source flow/open.tcl
-read_db $out/9_fill.odb
+read_db $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 file mkdir $out/views
 
