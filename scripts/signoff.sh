@@ -43,6 +43,20 @@ for level in $levels; do
   [ $code -eq 0 ] && built="$built $level"
 done
 
+# Build the leakage-recovery ECO on the closed ASAP7 database
+case " $built " in
+  *" wus_asap7 "*)
+    echo "signoff: building wus_asap7_eco"
+    make views LEVEL=wus_asap7_eco > "$logs/wus_asap7_eco.build.log" 2>&1
+    code=$?
+    verdict "wus_asap7_eco.build" $code "log $logs/wus_asap7_eco.build.log"
+    [ $code -eq 0 ] && built="$built wus_asap7_eco"
+    ;;
+  *)
+    verdict "wus_asap7_eco.build" 1 "not built, because wus_asap7 was not"
+    ;;
+esac
+
 # Run the sign-off command on each built level, side by side
 declare -A runs
 for level in $built; do
@@ -67,14 +81,18 @@ own() {
   env LEVEL=$level "$@" > "$logs/$level.$name.log" 2>&1
   verdict "$level.$name" $? "log $logs/$level.$name.log"
 }
+# The ECO level is checked with its base level's settings and constraints,
+# on its own netlist, database and parasitics, and the scan chains that the
+# base level stitched
 for level in $built; do
   out=build/$level
-  own $level check_scan NETLIST=$out/views/$level.v CHAINS=$out/5_stitch.chains scripts/check_scan
-  own $level check_reset NETLIST=$out/views/$level.v scripts/check_reset
-  own $level check_floorplan DATABASE=$out/final.odb make --no-print-directory check-floorplan-only
-  own $level check_clocks DATABASE=$out/final.odb SPEF=$out/views/$level.spef make --no-print-directory check-clocks-only
+  base=${level%_eco}
+  own $level check_scan LEVEL=$base NETLIST=$out/views/$level.v CHAINS=build/$base/5_stitch.chains scripts/check_scan
+  own $level check_reset LEVEL=$base NETLIST=$out/views/$level.v WORK=$out/check_reset scripts/check_reset
+  own $level check_floorplan LEVEL=$base DATABASE=$out/final.odb make --no-print-directory check-floorplan-only
+  own $level check_clocks LEVEL=$base DATABASE=$out/final.odb SPEF=$out/views/$level.spef make --no-print-directory check-clocks-only
   case $level in
-    wus_asap7) own $level check_vt_mix DATABASE=$out/final.odb scripts/check_vt_mix ;;
+    wus_asap7*) own $level check_vt_mix DATABASE=$out/final.odb scripts/check_vt_mix ;;
     wus_sg13g2) own $level check_top_metal2 GDS=$out/final.gds ${PYTHON_EXE:-python3} scripts/check_top_metal2 ;;
   esac
 done

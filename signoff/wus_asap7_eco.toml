@@ -1,2 +1,100 @@
 # Tricot-WUS on ASAP7 after the leakage-recovery ECO
 include = "signoff/wus_asap7_eco.limits.toml"
+design = "designs/wus_asap7.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+# The ECO keeps the closed design's synthesis, so equivalence compares
+# against that netlist
+[files]
+synth = "build/wus_asap7/synth.v"
+odb = "build/wus_asap7_eco/final.odb"
+gds = "build/wus_asap7_eco/final.gds"
+
+[frozen]
+start = "build/wus_asap7/final.odb"
+keep = ["logic", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO only swaps cells to a higher threshold voltage of the same footprint on the closed database, so logic, ports, outline and every cell's place stay as signed off"
+
+# Hold leakage at the workload, typical corner, below the closed
+# design's 0.0595 mW
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0595
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wus_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wus_asap7_shift.sdc"]
+
+# boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# port budgets in shift, as in func
+[[timing.port]]
+name = "re_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.915]
+output_ns = [0.0, 0.915]
+
+# scan data gets 40% of its clock's period at each side, in both modes
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches the chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, so the tester drives each domain's reset directly"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are whole 32-bit words, so the two low address bits select nothing, and the protection attributes are accepted and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
