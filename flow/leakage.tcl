@@ -233,7 +233,7 @@ lappend summaries [mix_lines "Vt mix before the swaps" $mix_before $leakage_befo
 puts [join $summaries "\n"]
 
 # Hold every slack to its margin, or to its start value where that is
-# lower. Slack is in seconds here and in picoseconds in cell_slack.
+# lower. Slack is in seconds here and in picoseconds in cell_slacks.
 set floors [dict create]
 dict for {mode values} $start_figures {
   dict set floors $mode setup [expr {min([dict get $values setup], $setup_margin * 1e-12)}]
@@ -327,10 +327,10 @@ proc limit_culprits {batch} {
   return $culprits
 }
 
-# Check that an undone batch left the figures as they were. Incremental
-# timing after an undo once read -1178 ps of setup on every later batch, in
-# a session where a full update read the kept figures, so a mismatch takes a
-# full update, and a second one stops the stage.
+# Time the design again after each undo, and check that the figures are
+# those before the batch. Where an undo and the next batch's swaps were timed
+# in one incremental update, setup read -1124 ps on every later batch. A
+# mismatch takes a full update, and a second mismatch stops the stage.
 proc check_undo {} {
   set figures [measure]
   if {[figures_match $figures $::kept_figures]} {
