@@ -699,7 +699,10 @@ Netlist and layout checks
 
 ``make signoff`` runs the sign-off command on each level and then the
 project's own checks, which cover what the command does not measure. Each of
-them was seen to fail on a bad input.
+them was seen to fail on a bad input. The leakage-recovery ECO is built after
+wus_asap7, and its checks run with wus_asap7's settings and constraints on
+the ECO's own netlist, database and parasitics, with the scan chains that
+wus_asap7 stitched.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,14 @@ from a clone of the same inputs, and the sign-off command ran on each with
 records and documents, and move the ECO stage's procedures into
 `flow/post_route.tcl`, which gave the same ASAP7 figures when run again.
 
+The leakage-recovery ECO (wus_asap7_eco, runs/leakage_eco.rst) swapped
+28,277 cells of the closed ASAP7 database to a higher threshold voltage of
+the same footprint, with placement and routing unchanged. RVT went from
+52.1% to 95.9% of the cells, and leakage at the workload (typical corner)
+from 59.5 to 20.4 uW. The level gets SIGNOFF PASS with setup +5.5 ps and
+hold +5.0 ps, and its own checks give what wus_asap7's give, the same clock
+skew miss included.
+
 Closed by this pass:
 - ASAP7 setup, hold, slew and capacitance, by the post-route ECO stage,
   now in the chain ahead of fill (runs/eco_stage.rst).
@@ -56,7 +64,6 @@ Open (each with its figure in `signoff/pending`):
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
   the specification tables them by unit and kind.
-- The leakage-recovery ECO (wus_asap7_eco) has not started.
 
 ## Targets and results
 
@@ -78,6 +85,7 @@ Open (each with its figure in `signoff/pending`):
 | cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis |
 | placed cells, final | 64,443 | 75,178 | signoff run, 1054533 |
 | SLVT share (at most 25%) | 0.10% (RVT 52.1%) | one Vt | check_vt_mix, 1054533 |
+| after the leakage ECO: SLVT, RVT share (at least 30%), leakage at the workload | 0.05%, 95.9%, 20.4 uW | | check_vt_mix and signoff run on wus_asap7_eco, feb700f |
 | clock insertion and skew, whole die, slow | 0.55 ns, 56.7 ps | 4.31 ns, 0.426 ns | signoff run, 1054533 |
 | port register skew, slow (limit) | 38.6 ps (50.9 ps) | 130.6 ps (300 ps) | same |
 | skew within a lane, slow (25 ps / 100 ps) | 56.7 ps, 37.1 ps | 0.324 ns, 0.261 ns | check_clocks, 1054533 |
@@ -132,9 +140,10 @@ make check-grid LEVEL=wus_asap7     # supply connectivity and static drop after 
 make route LEVEL=wus_asap7           # global and detailed routing
 make eco LEVEL=wus_asap7             # repair on extracted parasitics after detailed routing
 make final LEVEL=wus_asap7           # fill and final database, from the ECO's database
+make final LEVEL=wus_asap7_eco       # leakage-recovery ECO on build/wus_asap7/final.odb, then its final database
 make views LEVEL=wus_asap7           # GDS, LEF, netlists, SPEF, Liberty and SDC in build/LEVEL/views
 make fit-rc LEVEL=wus_sg13g2         # fit flow/sg13g2_rc.tcl to a routed build's sign-off extraction
-make signoff                         # both levels to GDS, the sign-off command and the own checks
+make signoff                         # both levels and the leakage ECO to GDS, the sign-off command and the own checks
 SIGNOFF_OPTIONS=--record make signoff # the same, renewing runs/signoff.csv from the run's figures
 python3 model/gen_cases.py --check   # the committed cases match the model
 ```
