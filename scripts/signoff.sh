@@ -87,7 +87,7 @@ own() {
 for level in $built; do
   out=build/$level
   base=${level%_eco}
-  own $level check_scan LEVEL=$base NETLIST=$out/views/$level.v CHAINS=build/$base/5_stitch.chains scripts/check_scan
+  own $level check_scan LEVEL=$base NETLIST=$out/views/$level.v CHAINS=build/$base/5_stitch.chains WORK=$out/check_scan scripts/check_scan
   own $level check_reset LEVEL=$base NETLIST=$out/views/$level.v WORK=$out/check_reset scripts/check_reset
   own $level check_floorplan LEVEL=$base DATABASE=$out/final.odb make --no-print-directory check-floorplan-only
   own $level check_clocks LEVEL=$base DATABASE=$out/final.odb SPEF=$out/views/$level.spef make --no-print-directory check-clocks-only
