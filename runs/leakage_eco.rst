@@ -161,9 +161,9 @@ OpenSTA in OpenROAD at the typical corner (the kit's TT Liberty, 0.7 V,
 25 C) on the sign-off extraction. Its activity is that of the bench's
 sustained LTE-M workload (``+test=workload``), simulated by Verilator on
 the final netlist at the signed-off period, and OpenSTA weights each cell's
-state-dependent Liberty leakage by the signal probabilities of that run. The figure before is that of run full-asap7-4 on the
-same database, and the split by flavour was summed from the check's
-``power/instances.tsv``. The stage's own estimate, the sum of each cell's
+state-dependent Liberty leakage by the signal probabilities of that run.
+The figure before is that of run full-asap7-4 on the same database, and
+the split by flavour was summed from the check's ``power/instances.tsv``. The stage's own estimate, the sum of each cell's
 Liberty leakage without a state condition, is given beside it.
 
 .. list-table:: wus_asap7 before and after the ECO, sign-off figures unless marked
@@ -202,14 +202,14 @@ Liberty leakage without a state condition, is given beside it.
    * - hold WNS, SS / FF (both modes)
      - +7.60 / +5.99 ps
      - +7.35 / +5.02 ps
-   * - setup and hold WNS of the stage's fresh extraction, func
+   * - setup and hold WNS of the stage's own extraction, func
      - +9.74 ps, +5.99 ps FF
      - +5.53 ps, +5.02 ps FF
    * - slew, capacitance, fanout
      - pass
      - pass
    * - cells resized, added, removed, moved; nets routed again
-     - 
+     - not applicable
      - 28,277, 0, 0, 0; 0 (frozen check)
    * - router violations, DRC, LVS
      - 0, 0 (16,511 stock markers), pass
@@ -227,9 +227,9 @@ counts 28,277 resized cells against the stage's 28,298 swaps, because 21
 SLVT cells were swapped twice, to LVT and then to RVT. The RVT share is
 over the 30% floor, and SLVT stays far under its 25% cap.
 
-The remaining setup slack, 5.5 ps at SS, is the floor that the stage kept
-plus what its last batch left. Sign-off read the same slack as the stage's
-fresh extraction, within 0.01 ps, and the same hold at FF.
+Setup at SS ends 0.5 ps above the stage's 5 ps floor. Sign-off read the
+same setup slack as the stage's fresh extraction at the end, within
+0.01 ps, and the same hold at FF.
 
 What was not run or stays open
 ------------------------------
@@ -237,11 +237,14 @@ What was not run or stays open
 - ``make signoff`` has not run with the ECO level in it. Its steps were run
   one by one as above, and the own checks were run with the commands that
   ``scripts/signoff.sh`` now gives them.
-- The own clock check misses the lane skew target exactly as wus_asap7
-  does, because the tree is unchanged (``signoff/pending``).
+- The own clock check misses the lane skew target as wus_asap7 does,
+  because the tree is unchanged (``signoff/pending``).
 - 2,597 cells stay LVT, of which 1,869 are clock tree cells, and 32 stay
   SLVT. The other 728 LVT cells (373 of them flip-flops) and the SLVT cells
   lie on paths that cannot spare the delay, or were left out by a failed
   batch. The clock tree could be swapped too, at the cost of its arrivals,
   and was left as signed off.
 - Decaps and fill keep the flavour that fill gave them.
+- The stage fails where its fresh extraction misses a floor. That was not
+  seen to happen, because this run met every floor.
+- CI runs no early sign-off on this level, which places nothing of its own.
