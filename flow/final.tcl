@@ -1,7 +1,7 @@
 # Final database
 
 source flow/open.tcl
-read_db $out/9_fill.odb
+read_db $::env(FINAL_INPUT)
 
 # Write the database and the DEF that the GDS is streamed from
 write_db $out/final.odb

@@ -31,7 +31,11 @@ if {$kit eq "asap7" && $mode eq "shift"} {
 # Read the corner's extracted parasitics where a folder of views is given,
 # else estimate them from placement
 if {[info exists ::env(VIEWS)]} {
-  read_spef $::env(VIEWS)/${level}_$corner.spef
+  set view_level $level
+  if {[info exists ::env(VIEW_LEVEL)]} {
+    set view_level $::env(VIEW_LEVEL)
+  }
+  read_spef $::env(VIEWS)/${view_level}_$corner.spef
 } else {
   set_wire_models
   if {$kit eq "asap7"} {
