@@ -1,5 +1,10 @@
 # Post-route helpers
 
+# Level whose constraints apply, since an ECO level keeps its base level's
+proc sdc_level {} {
+  return [regsub {_eco$} $::level {}]
+}
+
 # Copy a SPEF with its capacitance unit scaled
 proc scale_spef {source target scale} {
   set input [open $source]
@@ -41,7 +46,7 @@ proc extract {name database} {
     scale_spef $spef $::out/${name}_$scene.spef $scale
     read_spef -corner $scene $::out/${name}_$scene.spef
   }
-  read_sdc constraints/${::level}_func.sdc
+  read_sdc constraints/[sdc_level]_func.sdc
   puts "Extraction $name took [expr {[clock seconds] - $start}] s"
 }
 
