@@ -440,6 +440,46 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck (16,511 stock markers)
      - 9,700 um2 (64.9%)
      - leakage_eco.rst
+   * - tree-asap7-5
+     - wus_asap7
+     - clock tree at 37df4e6 (tree's own cells for wire repair, leaf sizing), lane skew on estimates 33.6 and 29.9 ps
+     - -137.5 ps (estimate)
+     - -6.82 ns
+     - -48.2 ps FF
+     - 0
+     - not run
+     - not measured
+     - fifth_pass.rst
+   * - tree-sg13g2-5
+     - wus_sg13g2
+     - clock tree at 37df4e6, 85 leaves upsized, lane skew on estimates 0.201 and 0.192 ns
+     - -1.896 ns (estimate)
+     - -354.8 ns
+     - -0.061 ns fast
+     - 0
+     - not run
+     - not measured
+     - fifth_pass.rst
+   * - eco-sg13g2-5
+     - wus_sg13g2
+     - global route -0.202 ns, routed and ECO at 37df4e6 to fcf0f8d, setup repair stopped on RSZ-0074, sizing fallback, round dropped; change taken back
+     - -0.342 ns (stage, slow)
+     - -0.868 ns
+     - -0.002 ns fast
+     - 0
+     - 0 router, deck not run
+     - not measured
+     - fifth_pass.rst
+   * - full-asap7-5
+     - wus_asap7
+     - sign-off, fifth pass at 37df4e6 with --record, SIGNOFF PASS
+     - +12.3 ps (sign-off, SS)
+     - 0
+     - +5.8 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - fifth_pass.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on

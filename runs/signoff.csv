@@ -2,21 +2,21 @@ name,figure,value
 wus_asap7,bench_decision_cycles,429
 wus_asap7,bench_lanes,2
 wus_asap7,bench_symbol_cycles,384
-wus_asap7,cell_area_um2,9700.22
+wus_asap7,cell_area_um2,9663.3
 wus_asap7,core_area_um2,15019.1
 wus_asap7,decision_margin_cycles,45
 wus_asap7,die_area_um2,15790.1
 wus_asap7,excepted_endpoints,1954
 wus_asap7,exceptions,6
-wus_asap7,hold_slack_ns,0.005991
+wus_asap7,hold_slack_ns,0.005845
 wus_asap7,lane_symbol_cycles,768
 wus_asap7,max_delays_ns,5.50863
 wus_asap7,period_ns,1.01725
-wus_asap7,power_mw,16.2563
-wus_asap7,setup_slack_ns,0.009556
+wus_asap7,power_mw,16.3112
+wus_asap7,setup_slack_ns,0.01225
 wus_asap7,synth_cells,57214
 wus_asap7,timed_endpoints,46502
-wus_asap7,wire_length_um,334265
+wus_asap7,wire_length_um,333185
 wus_asap7_eco,bench_decision_cycles,429
 wus_asap7_eco,bench_lanes,2
 wus_asap7_eco,bench_symbol_cycles,384
