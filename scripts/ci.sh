@@ -80,6 +80,14 @@ for level in wus_asap7 wus_sg13g2; do
   fi
 done
 
+# check the leakage ECO level's constraints on its base level's placement
+if [ -f build/wus_asap7/5_stitch.odb ]; then
+  step early_wus_asap7_eco signoff run signoff/wus_asap7_eco.toml --early build/wus_asap7/5_stitch.odb --out "$logs/signoff_early_wus_asap7_eco"
+else
+  echo "ci: no stitched database for wus_asap7_eco"
+  verdict early_wus_asap7_eco 1
+fi
+
 # summary line
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
