@@ -291,7 +291,7 @@ $(VIEWS)/$(LEVEL)_%.sdc: constraints/$(VIEW_SDC)_%.sdc constraints/$(VIEW_SDC).s
 
 # timing models, each in a session with only its own corner loaded; each
 # session also writes the corner's model of earliest arrivals (_min.lib)
-$(MODELS): $(VIEWS)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/$(LEVEL)_func.sdc flow/views.tcl $(SETTINGS)
+$(MODELS): $(VIEWS)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/$(LEVEL)_func.sdc flow/views.tcl flow/corner.tcl $(SETTINGS)
 	VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) -log $(OUT)/views_$*.log flow/views.tcl
 
 # the views' own test: pins, timing models against the flat block, and

@@ -1,45 +1,12 @@
 # Liberty timing model at one corner
 
-# Read the kit with this corner's Liberty alone, because a second corner's
-# delays and conditions leak into the model when both are loaded
-source flow/$::env(KIT).tcl
 set level $::env(LEVEL)
 set out $::env(OUT)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-
-# Skip the driving cells of the constraints. write_timing_model counts an
-# input's driving cell into every arc from that input, the clocks' too, and
-# set_drive 0 does not remove a driving cell once set.
-proc set_driving_cell {args} {}
-
-# Count the port delays from the clock edge at the port rather than from
-# the mean clock arrival at the registers. The delays do not enter the
-# model, and OpenSTA cannot later replace a delay with a reference pin.
-set handle [open $views/${level}_func.sdc]
-set constraints [read $handle]
-close $handle
-regsub -all -line {^source /opt/signoff/sdc.tcl$} $constraints "" constraints
-set handle [open $out/views_${corner}_input.sdc w]
-puts $handle $constraints
-close $handle
-proc at_mean_arrival {clock} {
-  return [list -clock $clock]
-}
-
-read_db $out/final.odb
-set ::clock_tree_built 1
-read_sdc $out/views_${corner}_input.sdc
-read_spef $views/${level}_$corner.spef
+set database $out/final.odb
+set scratch $out/views_$corner
+source flow/corner.tcl
 
 # Find each constrained port's clock, and each clock's source port
 write_sdc -no_timestamp -digits 6 $out/views_${corner}_read.sdc

@@ -1,43 +1,12 @@
 # Boundary timing of the flat block at one corner
 
-source flow/$::env(KIT).tcl
 set level $::env(LEVEL)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 set work $::env(WORK)
-set_thread_count $::env(THREADS)
-
-# Read the kit at this corner only
-suppress_message STA 1212
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-
-# Drive the inputs ideally, as the timing models assume
-proc set_driving_cell {args} {}
-
-# Count the port delays from the clock edge at the port rather than from
-# the mean clock arrival at the registers, because OpenSTA cannot replace a
-# delay with a reference pin, and the wrapper has no registers to refer to
-set handle [open $views/${level}_func.sdc]
-set constraints [read $handle]
-close $handle
-regsub -all -line {^source /opt/signoff/sdc.tcl$} $constraints "" constraints
-set handle [open $work/flat_${corner}_input.sdc w]
-puts $handle $constraints
-close $handle
-proc at_mean_arrival {clock} {
-  return [list -clock $clock]
-}
-
-read_db $::env(DATABASE)
-set ::clock_tree_built 1
-read_sdc $work/flat_${corner}_input.sdc
-read_spef $views/${level}_$corner.spef
+set database $::env(DATABASE)
+set scratch $work/flat_$corner
+source flow/corner.tcl
 
 # Read back each port's clock, and the clocks, derates and loads of the
 # constraints, which the chip applies to the macro as to any cell
