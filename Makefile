@@ -251,7 +251,7 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	$${PYTHON_EXE:-python3} flow/gds.py
 
 # hand-off views from the final database
-VIEWS = $(OUT)/views
+VIEWS ?= $(OUT)/views
 CORNERS = slow typical fast
 MODES = func shift
 MODELS = $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
