@@ -480,10 +480,20 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck (16,416 stock markers)
      - 9,663 um2 (64.6%)
      - fifth_pass.rst
+   * - leak-asap7-2
+     - wus_asap7_eco
+     - leakage ECO on the database of full-asap7-5 at 35569c4, 28,182 cells resized, sign-off with --record, SIGNOFF PASS
+     - +5.5 ps (sign-off, SS)
+     - 0
+     - +5.7 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - leakage_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, here on
-the databases of the runs full-asap7-4, full-sg13g2-4 and leak-asap7-1.
+the databases of the runs full-asap7-5, full-sg13g2-4 and leak-asap7-2.
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

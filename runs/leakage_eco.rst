@@ -229,6 +229,81 @@ over the 30% floor, and SLVT stays far under its 25% cap.
 
 Setup at SS ends 0.5 ps above the stage's 5 ps floor. Sign-off read the
 same setup slack as the stage's fresh extraction at the end, within
+
+Run on the fifth pass
+---------------------
+
+The stage ran again on the fifth pass's closed database (run full-asap7-5,
+flow 37df4e6, SIGNOFF PASS) at 35569c4, whose only change to the stage
+since feb700f is that it and the post-route extraction read the base
+level's constraints instead of copies. It ran in the clone of that pass, with
+make told to take the base level's final database as it was::
+
+   make views LEVEL=wus_asap7_eco THREADS=4 -o build/wus_asap7/final.odb
+   signoff run signoff/wus_asap7_eco.toml -j 6 --out build/signoff/wus_asap7_eco --record
+
+The stage took 3,115 s on four threads, with 138 batch checks, while a
+sign-off run shared the machine::
+
+   Round with slack over 20 times the swap's delay: 23807 cells eligible, 23462 swapped, 15 refused, 7 checks so far, 296 s
+   Round with slack over 8 times the swap's delay: 3754 cells eligible, 3552 swapped, 2 refused, 34 checks so far, 782 s
+   Round with slack over 3 times the swap's delay: 1309 cells eligible, 1025 swapped, 182 refused, 93 checks so far, 1112 s
+   Round with slack over 1 times the swap's delay: 368 cells eligible, 168 swapped, 194 refused, 138 checks so far, 673 s
+   Cells swapped 28207, refused 393, stage time 3115 s
+
+The sign-off command gave SIGNOFF PASS with 28 checks passed, the frozen
+and goal checks among them, and wrote the level's rows of
+``runs/signoff.csv``.
+
+.. list-table:: wus_asap7 (fifth pass) before and after the ECO, sign-off figures unless marked
+   :header-rows: 1
+
+   * - Figure
+     - Before (full-asap7-5)
+     - After (leak-asap7-2)
+   * - RVT cells (check_vt_mix)
+     - 32,869 (51.47%)
+     - 61,036 (95.59%)
+   * - LVT cells
+     - 30,922 (48.43%)
+     - 2,795 (4.38%)
+   * - SLVT cells
+     - 64 (0.10%)
+     - 24 (0.04%)
+   * - leakage at the workload, typical
+     - 59.85 uW
+     - 20.64 uW (-65.5%)
+   * - leakage estimate of the stage (Liberty, no activity)
+     - 67.19 uW
+     - 25.13 uW
+   * - total power at the workload, typical
+     - 16.31 mW
+     - 15.82 mW
+   * - setup WNS, func, SS / TT / FF
+     - +12.25 / +139.5 / +201.2 ps
+     - +5.48 / +135.1 / +199.7 ps
+   * - setup WNS, shift, SS
+     - +3,619 ps
+     - +3,533 ps
+   * - hold WNS, func, SS / FF
+     - +11.0 / +5.85 ps
+     - +10.6 / +5.75 ps
+   * - cells resized, added, removed, moved; nets routed again
+     - not applicable
+     - 28,182, 0, 0, 0; 0 (frozen check)
+   * - DRC stock markers, LVS, static IR drop
+     - 16,416, pass, 0.50%
+     - 16,416, pass, 0.50%
+   * - skew within lane 0 and lane 1, SS (own)
+     - 40.6 and 31.1 ps
+     - 40.5 and 31.0 ps
+
+The own checks ran with the commands of ``scripts/signoff.sh``:
+check_scan, check_reset, check_floorplan, check_views and check_vt_mix
+pass, and check_clocks misses the lane skew as wus_asap7 does. The frozen
+check counts 28,182 resized cells against the stage's 28,207 swaps, because
+some SLVT cells went up twice.
+
 0.01 ps, and the same hold at FF.
 
 What was not run or stays open
@@ -247,4 +322,4 @@ What was not run or stays open
 - Decaps and fill keep the flavour that fill gave them.
 - The stage fails where its fresh extraction misses a floor. That was not
   seen to happen, because this run met every floor.
-- CI runs no early sign-off on this level, which places nothing of its own.
+- CI runs this level's early sign-off on the base level's stitched database.

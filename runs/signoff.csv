@@ -20,21 +20,21 @@ wus_asap7,wire_length_um,333185
 wus_asap7_eco,bench_decision_cycles,429
 wus_asap7_eco,bench_lanes,2
 wus_asap7_eco,bench_symbol_cycles,384
-wus_asap7_eco,cell_area_um2,9700.22
+wus_asap7_eco,cell_area_um2,9663.3
 wus_asap7_eco,core_area_um2,15019.1
 wus_asap7_eco,decision_margin_cycles,45
 wus_asap7_eco,die_area_um2,15790.1
 wus_asap7_eco,excepted_endpoints,1954
 wus_asap7_eco,exceptions,6
-wus_asap7_eco,hold_slack_ns,0.005024
+wus_asap7_eco,hold_slack_ns,0.005745
 wus_asap7_eco,lane_symbol_cycles,768
 wus_asap7_eco,max_delays_ns,5.50863
 wus_asap7_eco,period_ns,1.01725
-wus_asap7_eco,power_mw,15.7667
-wus_asap7_eco,setup_slack_ns,0.005526
+wus_asap7_eco,power_mw,15.8165
+wus_asap7_eco,setup_slack_ns,0.005479
 wus_asap7_eco,synth_cells,57214
 wus_asap7_eco,timed_endpoints,46502
-wus_asap7_eco,wire_length_um,334265
+wus_asap7_eco,wire_length_um,333185
 wus_sg13g2,bench_decision_cycles,429
 wus_sg13g2,bench_lanes,2
 wus_sg13g2,bench_symbol_cycles,384
