@@ -18,88 +18,99 @@ hardened as two flat macros:
 
 ## Status
 
-Not signed off. wus_asap7 passes the sign-off command (SIGNOFF PASS) but not
-the project's own clock check. wus_sg13g2 ends SIGNOFF OPEN, with setup open
-on one endpoint. The RTL was frozen at commit b5b8599 (LANES = 2) and
-changed after freeze at 9b2d081 and 5aab866, for reasons from the sign-off
-reports (doc/specification.rst, RTL freeze). The figures below come from the
-fourth full pass at flow 1054533 (runs/fourth_pass.rst). Both levels were
-built in one clone from the clock tree on, with the earlier stages copied
-from a clone of the same inputs, and the sign-off command ran on each with
-`--record`, which renewed `runs/signoff.csv`. The later commits change
-records and documents, and move the ECO stage's procedures into
-`flow/post_route.tcl`, which gave the same ASAP7 figures when run again.
+Not signed off as a whole. wus_asap7 and its leakage-recovery ECO
+wus_asap7_eco both get SIGNOFF PASS from the sign-off command, but the
+project's own clock check misses the skew within a lane on both.
+wus_sg13g2 ends SIGNOFF OPEN, with setup open on one endpoint. The RTL was
+frozen at commit b5b8599 (LANES = 2) and changed after freeze at 9b2d081 and
+5aab866, for reasons from the sign-off reports (doc/specification.rst, RTL
+freeze).
 
-The leakage-recovery ECO (wus_asap7_eco, runs/leakage_eco.rst) swapped
-28,277 cells of the closed ASAP7 database to a higher threshold voltage of
-the same footprint, with placement and routing unchanged. RVT went from
-52.1% to 95.9% of the cells, and leakage at the workload (typical corner)
-from 59.5 to 20.4 uW. The level gets SIGNOFF PASS with setup +5.5 ps and
-hold +5.0 ps, and its own checks give what wus_asap7's give, the same clock
-skew miss included.
+The levels' figures come from different runs:
+- wus_asap7 from the fifth full pass at flow 37df4e6 (runs/fifth_pass.rst),
+  built from the clock tree on with the earlier stages copied from a clone
+  of the same inputs. The later commits leave ASAP7's commands as they were
+  (the record says which).
+- wus_asap7_eco from the leakage ECO on that database at 35569c4
+  (runs/leakage_eco.rst). It swapped 28,182 cells to a higher threshold
+  voltage of the same footprint, with placement and routing unchanged.
+  RVT went from 51.5% to 95.6% of the cells, and leakage at the workload
+  (typical corner) from 59.9 to 20.6 uW.
+- wus_sg13g2 from the fourth full pass at flow 1054533
+  (runs/fourth_pass.rst). The fifth pass's tree change read 0.1 ns worse
+  in setup on SG13G2 and was kept on ASAP7 only, so SG13G2's flow gives
+  the fourth pass's commands. Its own checks and views were run again
+  with the current scripts at e7d8898.
 
-Closed by this pass:
-- ASAP7 setup, hold, slew and capacitance, by the post-route ECO stage,
-  now in the chain ahead of fill (runs/eco_stage.rst).
-- SG13G2 capacitance and utilization (67.9% against the window's 68%).
-- SG13G2 hold (-29.6 ps to +28.2 ps).
-- The ASAP7 shift-mode row of the clock check that held no clocked
-  register.
+The sign-off command ran on each level's final database with `--record`,
+which renewed `runs/signoff.csv`. `make signoff` has not run end to end with
+the ECO level in it. Each step ran as it runs them.
+
+Closed by the fifth pass and the ECO:
+- The leakage-recovery ECO (wus_asap7_eco), signed off.
+- ASAP7 port-register skew 38.6 to 19.7 ps, clock skew 56.7 to 40.6 ps,
+  hold buffers 2,721 to 2,051.
+- The hand-off views of every level, with their own test (`make
+  check-views`, runs/views.rst).
 
 Open (each with its figure in `signoff/pending`):
 - SG13G2 setup at the slow corner, -96.4 ps on one endpoint (from
   -1.096 ns on 141), in the 48:1 symbol read, whose capture clock arrives
-  0.41 ns before its launch clock inside the sequencer. The wire RC is now
-  fitted to the sign-off extraction, and wires over 300 um get repeaters
-  (runs/rc_correlation.rst).
-- Clock skew within a lane at slow, against 25 ps and 0.100 ns: ASAP7
-  56.7 and 37.1 ps, SG13G2 0.324 and 0.261 ns. SG13G2 also has 70 register
-  clock pins over the check's 0.150 ns slew. Both SG13G2 misses grew when its
-  tree moved to sg13g2_buf_4 for utilization. A post-route balance on
-  extracted arrivals was tried and missed the target
-  (runs/post_route_balance.rst).
+  0.41 ns before its launch clock inside the sequencer.
+- Clock skew within a lane at slow, against 25 ps and 0.100 ns, after three
+  attempts (runs/clock_balance.rst, runs/post_route_balance.rst,
+  runs/fifth_pass.rst): ASAP7 40.6 and 31.1 ps, SG13G2 0.312 and 0.283 ns.
+  SG13G2 also has 122 register clock pins over the check's 0.150 ns slew
+  at slow on each corner's SPEF.
+- The ECO stage's setup repair stops on RSZ-0074 at a net whose stored
+  global route misses pins. It falls back to repair without buffering,
+  then to sizing alone (runs/fifth_pass.rst).
 - Detailed routing repeats exactly only on a quiet machine
   (runs/repeatability.rst).
 - The SG13G2 RTL proof has a time limit of the sign-off command's own that
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
   the specification tables them by unit and kind.
+- No release has been made.
 
 ## Targets and results
 
-| target | wus_asap7 | wus_sg13g2 | source |
-|---|---|---|---|
-| verdict of the sign-off command | SIGNOFF PASS | SIGNOFF OPEN | signoff run, 1054533 |
-| clk_core period | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | +9.6 / +127.7 / +193.4 ps | -0.096 / +1.094 / +1.533 ns | signoff run, 1054533 |
-| setup TNS, func, slow | 0 | -0.096 ns (1 endpoint) | same |
-| setup WNS, shift, slow | +3.55 ns | +10.88 ns | same |
-| hold WNS, worst corner | +6.0 ps at FF | +28.2 ps at typical | same |
-| slew, capacitance, fanout | pass | pass | same |
-| router violations, DRC, LVS | 0, 0 (16,511 stock-class markers), pass | 0, 0, pass (DRC 5,373 s) | same |
-| antenna | no rules | pass | same |
-| static IR drop (at most 3% / 2%) | 0.51% | 0.05% | same |
-| power at the workload, typical | 16.26 mW (leakage 0.059 mW) | 78.88 mW (leakage 0.018 mW, clock 22.2 mW) | same |
-| die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
-| utilization of the core, final (57% to 68%) | 64.6% | 67.9% | check_floorplan, 1054533 |
-| cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,086 (30,000) | synthesis |
-| placed cells, final | 64,443 | 75,178 | signoff run, 1054533 |
-| SLVT share (at most 25%) | 0.10% (RVT 52.1%) | one Vt | check_vt_mix, 1054533 |
-| after the leakage ECO: SLVT, RVT share (at least 30%), leakage at the workload | 0.05%, 95.9%, 20.4 uW | | check_vt_mix and signoff run on wus_asap7_eco, feb700f |
-| clock insertion and skew, whole die, slow | 0.55 ns, 56.7 ps | 4.31 ns, 0.426 ns | signoff run, 1054533 |
-| port register skew, slow (limit) | 38.6 ps (50.9 ps) | 130.6 ps (300 ps) | same |
-| skew within a lane, slow (25 ps / 100 ps) | 56.7 ps, 37.1 ps | 0.324 ns, 0.261 ns | check_clocks, 1054533 |
-| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | 70 pins over, worst 0.198 ns | same |
-| region mean against the port registers' mean (25 ps / 150 ps) | pass | pass | same |
-| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -5.8 ps func, +7.4 ps shift | -63 ps func, -60 ps shift | same |
-| hold buffers, final | 2,721 | 116 | count on final.odb, 1054533 |
-| symbol cycles, LTE-M (at most 384) | 384 | 384 | bench run workload |
-| decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | bench run workload |
-| bench items passing | 16 of 16 | 16 of 16 | signoff run, 1054533 |
-| line and branch coverage (at least 90%) | 100%, 99.5% | 100%, 99.5% | same |
-| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | check_scan, 1054533 |
-| control outputs known after reset (four-state) | pass | pass | check_reset, 1054533 |
-| TopMetal2 spacing (TM2.bR) | | pass, 0 shapes on TopMetal2 | check_top_metal2, 1054533 |
+| target | wus_asap7 | wus_asap7_eco | wus_sg13g2 | source |
+|---|---|---|---|---|
+| run | fifth pass, 37df4e6 | leakage ECO, 35569c4 | fourth pass, 1054533 | runs/ |
+| verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN | signoff run |
+| clk_core period | 1017.25 ps | 1017.25 ps | 5.42534 ns | SDC |
+| setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 / +135.1 / +199.7 ps | -0.096 / +1.094 / +1.533 ns | signoff run |
+| setup TNS, func, slow | 0 | 0 | -0.096 ns (1 endpoint) | same |
+| setup WNS, shift, slow | +3.62 ns | +3.53 ns | +10.88 ns | same |
+| hold WNS, worst corner | +5.8 ps at FF | +5.7 ps at FF | +28.2 ps at typical | same |
+| slew, capacitance, fanout | pass | pass | pass | same |
+| router violations, DRC, LVS | 0, 0 (16,416 stock-class markers), pass | 0, 0 (16,416), pass | 0, 0, pass | same |
+| antenna | no rules | no rules | pass | same |
+| static IR drop (at most 3% / 2%) | 0.50% | 0.50% | 0.05% | same |
+| power at the workload, typical | 16.31 mW | 15.82 mW | 78.88 mW (clock 22.2 mW) | same |
+| leakage at the workload, typical | 59.9 uW | 20.6 uW | 18 uW | same |
+| cells changed by the ECO (resized, moved, rerouted nets) | | 28,182, 0, 0 | | signoff run, frozen check |
+| die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | same | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
+| utilization of the core, final (57% to 68%) | 64.6% | 64.6% | 67.9% | check_floorplan |
+| cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,214 | 57,086 (30,000) | synthesis |
+| placed cells, final | 63,855 | 63,855 | 75,178 | signoff run |
+| SLVT share (at most 25%), RVT share (at least 30% after the ECO) | 0.10%, 51.5% | 0.04%, 95.6% | one Vt | check_vt_mix |
+| clock insertion and skew, whole die, slow | 0.57 ns, 40.6 ps | 0.57 ns, 40.5 ps | 4.31 ns, 0.426 ns | signoff run |
+| port register skew, slow (limit) | 19.7 ps (50.9 ps) | 19.6 ps (50.9 ps) | 130.6 ps (300 ps) | same |
+| skew within a lane, slow (25 ps / 100 ps) | 40.6 ps, 31.1 ps | 40.5 ps, 31.0 ps | 0.312 ns, 0.283 ns | check_clocks |
+| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | pass | 122 pins over, worst 0.217 ns | same |
+| region mean against the port registers' mean (25 ps / 150 ps) | pass | pass | pass | same |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -6.4 ps func, +6.9 ps shift | -6.5 ps func, +6.7 ps shift | -2 ps func, +2 ps shift | same |
+| hold buffers, final | 2,051 | 2,051 | 116 | stage logs |
+| symbol cycles, LTE-M (at most 384) | 384 | 384 | 384 | bench run workload |
+| decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | 429 | bench run workload |
+| bench items passing | 16 of 16 | 16 of 16 | 16 of 16 | signoff run |
+| line and branch coverage (at least 90%) | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% | same |
+| scan chains flushed on the final netlist | 16 of 16 | 16 of 16 | 16 of 16 | check_scan |
+| control outputs known after reset (four-state) | pass | pass | pass | check_reset |
+| hand-off views against the flat block | pass | pass | pass | check_views |
+| TopMetal2 spacing (TM2.bR) | | | pass, 0 shapes on TopMetal2 | check_top_metal2 |
 
 ## Layout of the repository
 
