@@ -41,13 +41,13 @@ wus_asap7 come from the fifth full pass, flow 37df4e6. Those of wus_sg13g2
 come from the fourth full pass, flow 1054533, because the clock tree change of
 the fifth pass read worse on SG13G2 and was not kept there. The project's own
 checks and the hand-off views of wus_sg13g2 were run again on that pass's
-final database with the current scripts and views rules. The figures of
-wus_asap7_eco come from the leakage ECO on the fifth pass's wus_asap7
-database. Sign-off figures are from the sign-off command's reports on the
-final databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are
-from the project's own checks on the same databases and their hand-off views.
-The figures are renewed after each full pass, and each one stands in one table
-only.
+final database with the current scripts and views rules. The leakage ECO on
+the fifth pass's wus_asap7 database was still running when these notes were
+renewed, so its figures are not yet given. Sign-off figures are from the
+sign-off command's reports on the final databases. Clock, scan, reset,
+floorplan, Vt and TopMetal2 figures are from the project's own checks on the
+same databases and their hand-off views. The figures are renewed after each
+full pass, and each one stands in one table only.
 
 Outline and orientation
 -----------------------
@@ -867,9 +867,9 @@ those of wus_asap7.
      - not yet built
 
 The cell counts are from the project check ``check_vt_mix``, over the 63,855
-standard cells of wus_asap7 without tap, fill and decap cells. The
-leakage is that of the sign-off command's power check, with the activity of
-the workload above.
+standard cells of wus_asap7 without tap, fill and decap cells. The leakage is
+that of the sign-off command's power check, with the activity of the workload
+above. The ECO level was still being built when these figures were renewed.
 
 Hand-off views
 --------------
