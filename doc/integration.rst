@@ -406,9 +406,9 @@ strap that you leave unconnected, or feed through a long path, raises the drop
 inside the macro beyond the figure below.
 
 On ASAP7 the pins are on M9, and M8 is blocked over the whole macro. Reach
-each strap from above through V9. The rest of M9 over the macro is free, apart
-from the 11 nm slivers at the strap ends, where the via enclosures reach past
-the pins.
+each strap from above through V9. On M9 the abstract holds the supply pins and
+obstructs only the 11 nm slivers at the strap ends, where the via enclosures
+reach past the pins.
 
 On SG13G2 the pins are on TopMetal1, and TopMetal2 is left to the chip. Run
 your TopMetal2 straps across the macro and drop TopVia2 onto each TopMetal1
