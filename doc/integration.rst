@@ -20,11 +20,10 @@ interface specification gives in full.
      - ASAP7
      - the ASAP7 deliverable, the leakage-recovery ECO of wus_asap7
      - leakage ECO on the fifth pass
-     - not yet built
+     - SIGNOFF PASS, with the project's clock check open
    * - wus_asap7
      - ASAP7
-     - the closed database under the ECO, whose views stand in until the ECO
-       is built
+     - the closed database under the ECO
      - fifth full pass, flow 37df4e6
      - SIGNOFF PASS, with the project's clock check open
    * - wus_sg13g2
@@ -41,13 +40,13 @@ wus_asap7 come from the fifth full pass, flow 37df4e6. Those of wus_sg13g2
 come from the fourth full pass, flow 1054533, because the clock tree change of
 the fifth pass read worse on SG13G2 and was not kept there. The project's own
 checks and the hand-off views of wus_sg13g2 were run again on that pass's
-final database with the current scripts and views rules. The leakage ECO on
-the fifth pass's wus_asap7 database was still running when these notes were
-renewed, so its figures are not yet given. Sign-off figures are from the
-sign-off command's reports on the final databases. Clock, scan, reset,
-floorplan, Vt and TopMetal2 figures are from the project's own checks on the
-same databases and their hand-off views. The figures are renewed after each
-full pass, and each one stands in one table only.
+final database with the current scripts and views rules. The figures of
+wus_asap7_eco come from the leakage ECO on the fifth pass's wus_asap7
+database. Sign-off figures are from the sign-off command's reports on the
+final databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are
+from the project's own checks on the same databases and their hand-off views.
+The figures are renewed after each full pass, and each one stands in one table
+only.
 
 Outline and orientation
 -----------------------
@@ -108,7 +107,9 @@ and replace those two tables of the level with its output. The script also
 lists every obstruction box, which with the openings at the pins runs to
 hundreds of boxes per layer, so the obstruction tables summarize that list by
 layer. Check them against it when the views change. wus_asap7_eco keeps the
-outline, pins and supply grid of wus_asap7, so the wus_asap7 tables serve it.
+outline, pins and supply grid of wus_asap7, and the script gives the same
+tables on its abstract (leakage ECO on the fifth pass), so the wus_asap7 tables
+serve it.
 
 Each data pin meets one cell inside the macro, and each clock pin drives the
 roots of its tree. The cell is a buffer on ASAP7. On SG13G2 it is a buffer, or
@@ -429,7 +430,7 @@ the part inside the macro, static, at the typical corner, with the power of
 the workload below and an ideal supply on each pin shape. The rest of the
 limit is left to the chip, at each strap.
 
-.. list-table:: Static IR drop per rail, sign-off command, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533
+.. list-table:: Static IR drop per rail, sign-off command, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
    :header-rows: 1
 
    * - Level
@@ -457,6 +458,16 @@ limit is left to the chip, at each strap.
      - 2% of 1.20 V, 24.0 mV
      - 0.05%, 0.59 mV
      - 1.95%, 23.4 mV
+   * - wus_asap7_eco
+     - VDD
+     - 3% of 0.70 V, 21.0 mV
+     - 0.50%, 3.51 mV
+     - 2.50%, 17.5 mV
+   * - wus_asap7_eco
+     - VSS
+     - 3% of 0.70 V, 21.0 mV
+     - 0.39%, 2.71 mV
+     - 2.61%, 18.3 mV
 
 Clocks
 ------
@@ -677,8 +688,9 @@ In the first cycle after a domain reset ends, its ports accept transfers. The
 project's four-state reset check held both resets low for 4 clk_axi cycles on
 the final netlist of each level and found all control outputs known after
 release (wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass,
-flow 1054533, checked again with the current script). With ``scan_mode`` high
-the synchronizers are bypassed, and each reset pin drives its domain directly.
+flow 1054533, checked again with the current script, wus_asap7_eco leakage ECO
+on the fifth pass). With ``scan_mode`` high the synchronizers are bypassed, and
+each reset pin drives its domain directly.
 
 Port budgets
 ------------
@@ -778,13 +790,13 @@ stitched by location, and no chain crosses between the clocks. In shift drive
 ``scan_en`` opens all clock gates, and ``scan_mode`` takes the resets straight
 from the pins. In functional mode tie both low.
 
-.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533
+.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-     - Output inverted on wus_asap7
+     - Output inverted on ASAP7
    * - 0 to 2
      - clk_core
      - 715
@@ -798,7 +810,7 @@ from the pins. In functional mode tie both low.
      - 753
      - yes
 
-The chain lengths are the same on both levels. The ASAP7 scan flip-flop has
+The chain lengths are the same on every level. The ASAP7 scan flip-flop has
 only an inverted output, so a chain of odd length returns its input inverted
 there. The SG13G2 chains never invert. The check shifted 1,570 cycles through
 every chain in a simulation of each level's final netlist, and every chain
@@ -819,21 +831,27 @@ which came from a simulation without cell delays, so glitch power is left out.
    * - Figure
      - wus_asap7, fifth full pass, flow 37df4e6
      - wus_sg13g2, fourth full pass, flow 1054533
+     - wus_asap7_eco, leakage ECO on the fifth pass
    * - total
      - 16.31 mW
      - 78.88 mW
+     - 15.82 mW
    * - internal, switching
      - 10.71 mW, 5.54 mW
      - 56.07 mW, 22.80 mW
+     - 10.32 mW, 5.48 mW
    * - leakage
      - in the Vt mix and leakage table
      - 0.018 mW
+     - in the Vt mix and leakage table
    * - clock tree, flip-flops, logic
      - 5.09 mW, 6.01 mW, 5.21 mW
      - 22.18 mW, 41.25 mW, 15.46 mW
+     - 5.02 mW, 5.71 mW, 5.09 mW
    * - workload length, energy
      - 23.71 us, 386.8 nJ
      - 126.50 us, 9.979 uJ
+     - 23.71 us, 375.1 nJ
 
 The ECO level wus_asap7_eco
 ---------------------------
@@ -845,7 +863,10 @@ voltage of the same footprint, and leaves the outline, pins and supply grid as
 they are. It is signed off to the same limits as wus_asap7, and it is the
 ASAP7 macro that you integrate. Its netlist, Liberty models, SPEF and power
 differ from those of wus_asap7, and its pin, supply and obstruction tables are
-those of wus_asap7.
+those of wus_asap7. It keeps the clock tree of wus_asap7 as well. The mean
+insertion that the sign-off command reads on it is within 0.2 ps of the
+wus_asap7 figures at every corner, and its crossing balance within 0.2 ps, so
+the clock tables of wus_asap7 serve it too.
 
 .. list-table:: Vt mix and leakage, before and after the ECO
    :header-rows: 1
@@ -855,21 +876,21 @@ those of wus_asap7.
      - wus_asap7_eco, leakage ECO on the fifth pass
    * - SLVT cells (at most 25%)
      - 64, 0.10%
-     - not yet built
+     - 24, 0.04%
    * - LVT cells
      - 30,922, 48.43%
-     - not yet built
+     - 2,795, 4.38%
    * - RVT cells (at least 30%)
      - 32,869, 51.47%
-     - not yet built
+     - 61,036, 95.59%
    * - leakage at the workload, typical corner
      - 59.8 uW
-     - not yet built
+     - 20.6 uW (-65.5%)
 
 The cell counts are from the project check ``check_vt_mix``, over the 63,855
-standard cells of wus_asap7 without tap, fill and decap cells. The leakage is
-that of the sign-off command's power check, with the activity of the workload
-above. The ECO level was still being built when these figures were renewed.
+standard cells of wus_asap7 without tap, fill and decap cells. wus_asap7_eco
+has the same number of cells. The leakage is that of the sign-off command's
+power check, with the activity of the workload above.
 
 Hand-off views
 --------------
@@ -1009,18 +1030,23 @@ delays interpolate, so the differences found stay well inside it (run record
    * - Figure
      - wus_asap7, fifth full pass, flow 37df4e6
      - wus_sg13g2, fourth full pass, flow 1054533
+     - wus_asap7_eco, leakage ECO on the fifth pass
    * - tolerance of the models against the flat boundary timing
      - 2 ps
      - 0.0125 ns
+     - 2 ps
    * - largest difference, setup and hold, any corner
      - 0.0002 ps
      - 0.006 ps
+     - 0.0002 ps
    * - largest difference, clock to output, any corner
      - 0.79 ps
      - 1.63 ps
+     - 0.79 ps
    * - latest minus earliest clock to output, slow corner, largest
      - 0.33 ns (``re_ready``)
      - 2.90 ns (``axi_bvalid``)
+     - 0.33 ns (``axi_bvalid``)
 
 A model holds the boundary timing of the functional mode only, and no path
 between clk_core and clk_axi inside the macro. For shift mode and for the
@@ -1052,6 +1078,12 @@ Open items
      - lane 0 40.6 ps and lane 1 31.1 ps at SS, 32.5 ps and 31.1 ps at FF,
        after three attempts (fifth full pass, flow 37df4e6)
      - None at the pins. Sign-off timing includes the skew and passes.
+   * - clock skew within a lane against 25 ps, slow and fast
+     - wus_asap7_eco
+     - lane 0 40.5 ps and lane 1 31.0 ps at SS, 32.4 ps and 31.0 ps at FF
+       (leakage ECO on the fifth pass)
+     - None at the pins. The ECO keeps the clock tree of wus_asap7, and
+       sign-off timing includes the skew and passes.
    * - clock skew within a lane against 0.100 ns, and clock-pin slew against
        0.150 ns
      - wus_sg13g2
@@ -1059,11 +1091,6 @@ Open items
        fast, 122 flip-flop clock pins over 0.150 ns at slow, worst 0.217 ns,
        on each corner's SPEF (fourth full pass, flow 1054533)
      - None at the pins. Sign-off timing includes both.
-   * - leakage-recovery ECO
-     - wus_asap7_eco
-     - not yet built
-     - Until it is, take the views of wus_asap7, which have the same outline
-       and pins.
    * - detailed routing repeats exactly only on a quiet machine
      - both
      - run record Repeatability of the flow stages
@@ -1083,25 +1110,25 @@ Open items
        against 46,000 and 30,000
      - None. The outline was fixed at RTL freeze from the real size.
 
-.. list-table:: What the sign-off did not cover, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533
+.. list-table:: What the sign-off did not cover, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
    :header-rows: 1
 
    * - Item
      - Level
      - What to do in the chip
-   * - The DRC deck ran on 38 of the die's 186 windows, and 16,416 markers in
-       13 rules that stock blocks break too were not judged.
-     - wus_asap7
+   * - The DRC deck ran on 38 of the die's 186 windows, and 16,416 markers on
+       each level in 13 rules that stock blocks break too were not judged.
+     - wus_asap7 and wus_asap7_eco
      - Run the full deck on the chip with the macro's GDS.
    * - The kit has no LVS deck, so metal and vias were traced to the cells'
        pins and no device was extracted.
-     - wus_asap7
+     - wus_asap7 and wus_asap7_eco
      - Include the macro in the chip's connectivity check.
    * - Density was not checked.
      - wus_sg13g2
      - Check density and fill on the chip.
    * - The kit has no antenna rules.
-     - wus_asap7
+     - wus_asap7 and wus_asap7_eco
      - None.
    * - Equivalence and the RTL proof compared the functional mode only
        (``scan_en`` and ``scan_mode`` low), and 6 of 34,587 compare points
