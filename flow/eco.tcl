@@ -62,6 +62,44 @@ proc split_slow_loads {cell prefix} {
   return $added
 }
 
+# Put a buffer next to each gate or register on a failing setup path whose
+# output slew shows it driving a long wire alone. On the fourth pass's
+# routed SG13G2 database the worst path held a sg13g2_nand4_1 and a
+# sg13g2_nor4_2 each driving a wire of about 180 um to a repeater in its
+# middle, at 0.86 and 1.04 ns slew, and repair_timing could not buffer
+# them, because it stopped on RSZ-0074 and RSZ-0075. Return the buffers.
+proc buffer_weak_drivers {cell prefix slew_limit margin} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      if {![[get_lib_cells -of_objects $inst] is_buffer] && [get_property $pin slew_max] > $slew_limit} {
+        lappend drivers [get_full_name $pin]
+      }
+      # Stop at the launching register
+      if {[$master isSequential]} {
+        break
+      }
+    }
+  }
+  set buffers {}
+  foreach name [lsort -unique $drivers] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer $prefix[llength $buffers]
+    puts [format "Buffered %s (slew %.4g) with %s (%s) at %s" $name [get_property $pin slew_max] $buffer $cell $location]
+    insert_buffer -buffer_cell $cell -net $net -location $location -buffer_name $buffer
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
 # Judge two sets of figures on the extracted parasitics, in this order:
 # worst setup slack at slow, then the worse hold slack of slow and fast,
 # then the count of slew and capacitance violations. Slack at or above 0
@@ -102,6 +140,10 @@ set slew_buffer [dict get {asap7 BUFx4_ASAP7_75t_R sg13g2 sg13g2_buf_4} $kit]
 # Repair setup past zero, because sign-off read a port path 2.1 ps worse
 # than this stage's extraction on ASAP7
 set setup_margin [dict get {asap7 5 sg13g2 0.03} $kit]
+# Output slew over which a driver on a failing path gets a buffer, three
+# times the slew of SG13G2's buffered long wires. ASAP7's setup repair
+# buffers its nets itself, so it gets none.
+set weak_slew [dict get {asap7 {} sg13g2 0.3} $kit]
 
 # Keep SG13G2's weakest buffer out of the repair, because the repair times
 # the nets it creates without wires, and a sg13g2_buf_1 that it put on an
@@ -119,8 +161,18 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   # Keep each cell's master and place, and each net's pins
   lassign [keep_layout $block] placed pins_before
 
-  # Repair slew, capacitance, setup and hold
+  # Buffer the weak drivers of long wires on failing paths, and keep those
+  # buffers through the repairs
   global_route -start_incremental
+  set weak_buffers {}
+  if {$weak_slew ne ""} {
+    set weak_buffers [buffer_weak_drivers $slew_buffer weak_driver_${round}_ $weak_slew $setup_margin]
+  }
+  if {[llength $weak_buffers]} {
+    set_dont_touch [get_cells $weak_buffers]
+  }
+
+  # Repair slew, capacitance, setup and hold
   repair_or_fall_back "Design repair" repair_design
   split_slow_loads $slew_buffer slew_split_${round}_
 
@@ -129,6 +181,9 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   set setup_repair [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
   repair_or_fall_back "Setup repair" $setup_repair [concat $setup_repair -skip_buffering] [concat $setup_repair -sequence sizeup]
   repair_or_fall_back "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
+  if {[llength $weak_buffers]} {
+    unset_dont_touch [get_cells $weak_buffers]
+  }
 
   # Legalize the new and resized cells, and route the changed nets again
   legalize_changed $block $placed
