@@ -67,7 +67,7 @@ proc split_slow_loads {cell prefix} {
 # routed SG13G2 database the worst path held a sg13g2_nand4_1 and a
 # sg13g2_nor4_2 each driving a wire of about 180 um to a repeater in its
 # middle, at 0.86 and 1.04 ns slew, and repair_timing could not buffer
-# them, because it stopped on RSZ-0074 and RSZ-0075. Return the buffers.
+# them, because it stopped on RSZ-0074 and RSZ-0075.
 proc buffer_weak_drivers {cell prefix slew_limit margin} {
   set drivers {}
   foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
@@ -86,18 +86,17 @@ proc buffer_weak_drivers {cell prefix slew_limit margin} {
       }
     }
   }
-  set buffers {}
+  set added 0
   foreach name [lsort -unique $drivers] {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set buffer $prefix[llength $buffers]
-    puts [format "Buffered %s (slew %.4g) with %s (%s) at %s" $name [get_property $pin slew_max] $buffer $cell $location]
-    insert_buffer -buffer_cell $cell -net $net -location $location -buffer_name $buffer
-    lappend buffers $buffer
+    puts [format "Buffered %s (slew %.4g) with %s at %s" $name [get_property $pin slew_max] $cell $location]
+    insert_buffer -buffer_cell $cell -net $net -location $location -buffer_name $prefix$added
+    incr added
   }
-  return $buffers
+  return $added
 }
 
 # Judge two sets of figures on the extracted parasitics, in this order:
@@ -161,15 +160,10 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   # Keep each cell's master and place, and each net's pins
   lassign [keep_layout $block] placed pins_before
 
-  # Buffer the weak drivers of long wires on failing paths, and keep those
-  # buffers through the repairs
+  # Buffer the weak drivers of long wires on failing paths
   global_route -start_incremental
-  set weak_buffers {}
   if {$weak_slew ne ""} {
-    set weak_buffers [buffer_weak_drivers $slew_buffer weak_driver_${round}_ $weak_slew $setup_margin]
-  }
-  if {[llength $weak_buffers]} {
-    set_dont_touch [get_cells $weak_buffers]
+    buffer_weak_drivers $slew_buffer weak_driver_${round}_ $weak_slew $setup_margin
   }
 
   # Repair slew, capacitance, setup and hold
@@ -181,9 +175,6 @@ for {set round 1} {$round <= 2 && ![is_clean $figures]} {incr round} {
   set setup_repair [list repair_timing -setup -repair_tns 100 -setup_margin $setup_margin]
   repair_or_fall_back "Setup repair" $setup_repair [concat $setup_repair -skip_buffering] [concat $setup_repair -sequence sizeup]
   repair_or_fall_back "Hold repair" [list repair_timing -hold -hold_margin $hold_margin]
-  if {[llength $weak_buffers]} {
-    unset_dont_touch [get_cells $weak_buffers]
-  }
 
   # Legalize the new and resized cells, and route the changed nets again
   legalize_changed $block $placed
