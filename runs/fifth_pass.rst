@@ -176,7 +176,10 @@ launch clock, less 0.147 ns of reconvergence pessimism, and a
 not hold the clock pins under 0.150 ns, because the branch balance that
 follows it puts ``sg13g2_buf_4`` delay buffers on parts of the leaves. The
 change therefore stays on ASAP7 only (4561223), and SG13G2's result remains
-the fourth pass's.
+the fourth pass's. The tree stage still runs a second global-route
+estimate after the leaf sizing on SG13G2, where the sizing is empty, so a
+rebuild of SG13G2 from 4561223 on gives another tree than the fourth
+pass's (run record Release 1.0).
 
 The ECO stage's setup repair stopped on SG13G2 at once::
 
