@@ -19,34 +19,32 @@ interface specification gives in full.
    * - wus_asap7_eco
      - ASAP7
      - the ASAP7 deliverable, the leakage-recovery ECO of wus_asap7
-     - leakage ECO on the fifth pass
+     - release run, 749f180
      - SIGNOFF PASS, with the project's clock check open
    * - wus_asap7
      - ASAP7
      - the closed database under the ECO
-     - fifth full pass, flow 37df4e6
+     - release run, 749f180
      - SIGNOFF PASS, with the project's clock check open
    * - wus_sg13g2
      - IHP SG13G2
      - the SG13G2 deliverable
-     - fourth full pass, flow 1054533
-     - SIGNOFF OPEN, setup at the slow corner
+     - release run, 749f180
+     - SIGNOFF PASS, with the project's clock check open
 
-Neither macro is signed off yet. The open items are listed at the end, each
-with its effect on integration.
+These are release 1.0. The sign-off command passes on every level, in the
+release run's ``make signoff`` and with its release bars. The macros are
+still not signed off as a whole, because the project's own clock check
+misses the skew within a lane on every level, and the register clock-pin
+slew on SG13G2. The open items are listed at the end, each with its effect
+on integration.
 
-Each measured figure below names the run that made it. The figures of
-wus_asap7 come from the fifth full pass, flow 37df4e6. Those of wus_sg13g2
-come from the fourth full pass, flow 1054533, because the clock tree change of
-the fifth pass read worse on SG13G2 and was not kept there. The project's own
-checks and the hand-off views of wus_sg13g2 were run again on that pass's
-final database with the current scripts and views rules. The figures of
-wus_asap7_eco come from the leakage ECO on the fifth pass's wus_asap7
-database. Sign-off figures are from the sign-off command's reports on the
+Each measured figure below comes from the release run (run record Release
+1.0), which built every level from an empty build folder at release commit
+749f180. Sign-off figures are from the sign-off command's reports on the
 final databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are
-from the project's own checks on the same databases and their hand-off views.
-The figures are renewed after each full pass, and each one stands in one table
-only.
+from the project's own checks on the same databases and their hand-off
+views. Each figure stands in one table only.
 
 Outline and orientation
 -----------------------
@@ -108,7 +106,7 @@ lists every obstruction box, which with the openings at the pins runs to
 hundreds of boxes per layer, so the obstruction tables summarize that list by
 layer. Check them against it when the views change. wus_asap7_eco keeps the
 outline, pins and supply grid of wus_asap7, and the script gives the same
-tables on its abstract (leakage ECO on the fifth pass), so the wus_asap7 tables
+tables on its abstract (release run, 749f180), so the wus_asap7 tables
 serve it.
 
 Each data pin meets one cell inside the macro, and each clock pin drives the
@@ -123,7 +121,7 @@ answers only OKAY or SLVERR.
 wus_asap7
 ~~~~~~~~~
 
-.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), fifth full pass, flow 37df4e6
+.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), release run, 749f180
    :header-rows: 1
 
    * - Group
@@ -215,7 +213,7 @@ wus_asap7
      - y 24.780 to 26.604
      - 0.024 x 0.084
 
-.. list-table:: Supply pins of wus_asap7, fifth full pass, flow 37df4e6
+.. list-table:: Supply pins of wus_asap7, release run, 749f180
    :header-rows: 1
 
    * - Net
@@ -237,7 +235,7 @@ wus_asap7
      - 5.400
      - x 4.980 to 303.580, y 1.071 to 50.229
 
-.. list-table:: Obstructions of wus_asap7, fifth full pass, flow 37df4e6
+.. list-table:: Obstructions of wus_asap7, release run, 749f180
    :header-rows: 1
 
    * - Layers
@@ -261,7 +259,7 @@ wus_asap7
 wus_sg13g2
 ~~~~~~~~~~
 
-.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), fourth full pass, flow 1054533
+.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release run, 749f180
    :header-rows: 1
 
    * - Group
@@ -353,7 +351,7 @@ wus_sg13g2
      - y 349.860 to 365.820
      - 0.200 x 0.720
 
-.. list-table:: Supply pins of wus_sg13g2, fourth full pass, flow 1054533
+.. list-table:: Supply pins of wus_sg13g2, release run, 749f180
    :header-rows: 1
 
    * - Net
@@ -375,7 +373,7 @@ wus_sg13g2
      - 50.400
      - x 29.080 to 2804.680, y 11.120 to 703.710
 
-.. list-table:: Obstructions of wus_sg13g2, fourth full pass, flow 1054533
+.. list-table:: Obstructions of wus_sg13g2, release run, 749f180
    :header-rows: 1
 
    * - Layers
@@ -414,7 +412,7 @@ reach past the pins.
 On SG13G2 the pins are on TopMetal1, and TopMetal2 is left to the chip. Run
 your TopMetal2 straps across the macro and drop TopVia2 onto each TopMetal1
 strap that they cross. The macro holds no TopMetal2 shape (project check
-``check_top_metal2`` on the GDS of the fourth full pass, flow 1054533), so
+``check_top_metal2`` on the GDS of the release run, 749f180), so
 every TopMetal2 line over it is yours, and you must check the kit's rule
 TM2.bR on it. The rule keeps two TopMetal2 lines at least 5 um apart where
 either of them is wider than 5 um and they run side by side for more than
@@ -430,7 +428,7 @@ the part inside the macro, static, at the typical corner, with the power of
 the workload below and an ideal supply on each pin shape. The rest of the
 limit is left to the chip, at each strap.
 
-.. list-table:: Static IR drop per rail, sign-off command, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
+.. list-table:: Static IR drop per rail, sign-off command, release run, 749f180
    :header-rows: 1
 
    * - Level
@@ -456,7 +454,7 @@ limit is left to the chip, at each strap.
    * - wus_sg13g2
      - VSS
      - 2% of 1.20 V, 24.0 mV
-     - 0.05%, 0.59 mV
+     - 0.05%, 0.58 mV
      - 1.95%, 23.4 mV
    * - wus_asap7_eco
      - VDD
@@ -530,7 +528,7 @@ pins of its flip-flops. Balance each clock pin in your tree as a sink with the
 mean insertion below, because the port budgets count from that mean. The
 spread is the range over all flip-flops of the clock.
 
-.. list-table:: Clock insertion delay, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533
+.. list-table:: Clock insertion delay, release run, 749f180
    :header-rows: 1
 
    * - Level
@@ -578,39 +576,39 @@ spread is the range over all flip-flops of the clock.
    * - wus_sg13g2
      - clk_core
      - slow
-     - 4.307 ns
-     - 4.089 ns, 4.514 ns
-     - 0.426 ns
+     - 4.264 ns
+     - 4.099 ns, 4.457 ns
+     - 0.358 ns
    * - wus_sg13g2
      - clk_core
      - typical
-     - 2.650 ns
+     - 2.624 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_core
      - fast
-     - 1.739 ns
-     - 1.630 ns, 1.829 ns
-     - 0.199 ns
+     - 1.724 ns
+     - 1.642 ns, 1.790 ns
+     - 0.148 ns
    * - wus_sg13g2
      - clk_axi
      - slow
-     - 4.311 ns
-     - 4.224 ns, 4.425 ns
-     - 0.201 ns
+     - 4.349 ns
+     - 4.273 ns, 4.451 ns
+     - 0.177 ns
    * - wus_sg13g2
      - clk_axi
      - typical
-     - 2.668 ns
+     - 2.690 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_axi
      - fast
-     - 1.781 ns
-     - 1.730 ns, 1.830 ns
-     - 0.099 ns
+     - 1.793 ns
+     - 1.746 ns, 1.838 ns
+     - 0.092 ns
 
 The mean is the sign-off command's, on its own extraction at each corner. The
 range and spread are those of the project's clock check (``make
@@ -624,7 +622,7 @@ below. Any skew that your tree leaves between the two pins adds to that
 difference. The Liberty models hold no path between the two clocks, so time
 that skew in your flat timing, with the netlist and SPEF of the macro.
 
-.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533
+.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release run, 749f180
    :header-rows: 1
 
    * - Level
@@ -644,13 +642,13 @@ that skew in your flat timing, with the netlist and SPEF of the macro.
      - 25 ps
    * - wus_sg13g2
      - slow
-     - -0.002 ns
-     - +0.002 ns
+     - -0.099 ns
+     - -0.096 ns
      - 0.100 ns
    * - wus_sg13g2
      - fast
-     - -0.038 ns
-     - -0.037 ns
+     - -0.071 ns
+     - -0.070 ns
      - 0.100 ns
 
 Resets
@@ -687,9 +685,7 @@ alone does to the other.
 In the first cycle after a domain reset ends, its ports accept transfers. The
 project's four-state reset check held both resets low for 4 clk_axi cycles on
 the final netlist of each level and found all control outputs known after
-release (wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass,
-flow 1054533, checked again with the current script, wus_asap7_eco leakage ECO
-on the fifth pass). With ``scan_mode`` high the synchronizers are bypassed, and
+release (release run, 749f180). With ``scan_mode`` high the synchronizers are bypassed, and
 each reset pin drives its domain directly.
 
 Port budgets
@@ -790,7 +786,7 @@ stitched by location, and no chain crosses between the clocks. In shift drive
 ``scan_en`` opens all clock gates, and ``scan_mode`` takes the resets straight
 from the pins. In functional mode tie both low.
 
-.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
+.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release run, 749f180
    :header-rows: 1
 
    * - Chains
@@ -829,28 +825,28 @@ which came from a simulation without cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, fifth full pass, flow 37df4e6
-     - wus_sg13g2, fourth full pass, flow 1054533
-     - wus_asap7_eco, leakage ECO on the fifth pass
+     - wus_asap7, release run, 749f180
+     - wus_sg13g2, release run, 749f180
+     - wus_asap7_eco, release run, 749f180
    * - total
      - 16.31 mW
-     - 78.88 mW
+     - 78.83 mW
      - 15.82 mW
    * - internal, switching
      - 10.71 mW, 5.54 mW
-     - 56.07 mW, 22.80 mW
+     - 56.08 mW, 22.73 mW
      - 10.32 mW, 5.48 mW
    * - leakage
      - in the Vt mix and leakage table
-     - 0.018 mW
+     - 0.0177 mW
      - in the Vt mix and leakage table
    * - clock tree, flip-flops, logic
      - 5.09 mW, 6.01 mW, 5.21 mW
-     - 22.18 mW, 41.25 mW, 15.46 mW
+     - 22.14 mW, 41.24 mW, 15.45 mW
      - 5.02 mW, 5.71 mW, 5.09 mW
    * - workload length, energy
      - 23.71 us, 386.8 nJ
-     - 126.50 us, 9.979 uJ
+     - 126.50 us, 9.973 uJ
      - 23.71 us, 375.1 nJ
 
 The ECO level wus_asap7_eco
@@ -872,8 +868,8 @@ the clock tables of wus_asap7 serve it too.
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, fifth full pass, flow 37df4e6
-     - wus_asap7_eco, leakage ECO on the fifth pass
+     - wus_asap7, release run, 749f180
+     - wus_asap7_eco, release run, 749f180
    * - SLVT cells (at most 25%)
      - 64, 0.10%
      - 24, 0.04%
@@ -1028,9 +1024,9 @@ delays interpolate, so the differences found stay well inside it (run record
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, fifth full pass, flow 37df4e6
-     - wus_sg13g2, fourth full pass, flow 1054533
-     - wus_asap7_eco, leakage ECO on the fifth pass
+     - wus_asap7, release run, 749f180
+     - wus_sg13g2, release run, 749f180
+     - wus_asap7_eco, release run, 749f180
    * - tolerance of the models against the flat boundary timing
      - 2 ps
      - 0.0125 ns
@@ -1041,12 +1037,16 @@ delays interpolate, so the differences found stay well inside it (run record
      - 0.0002 ps
    * - largest difference, clock to output, any corner
      - 0.79 ps
-     - 1.63 ps
+     - 1.95 ps
      - 0.79 ps
-   * - latest minus earliest clock to output, slow corner, largest
-     - 0.33 ns (``re_ready``)
-     - 2.90 ns (``axi_bvalid``)
-     - 0.33 ns (``axi_bvalid``)
+
+The latest and earliest clock-to-output tables differ most at
+``axi_bvalid``, by 0.33 ns on ASAP7 at SS and 2.90 ns on SG13G2 at slow,
+because that output changes latest through its domain's reset synchronizer
+and earliest from its own register. These two figures were read on the
+views of the fifth and fourth passes (run record "Hand-off views and their
+test"). The release run's ASAP7 models are the same files, and its SG13G2
+models were not read for them.
 
 A model holds the boundary timing of the functional mode only, and no path
 between clk_core and clk_axi inside the macro. For shift mode and for the
@@ -1060,57 +1060,58 @@ and your flat timing must read its netlist and SPEF.
 Open items
 ----------
 
-.. list-table:: Open items after the fifth full pass and the leakage ECO
+.. list-table:: Open items of release 1.0
    :header-rows: 1
 
    * - Item
      - Level
      - Figure
      - Effect on integration
-   * - setup at the slow corner, the reason for SIGNOFF OPEN
-     - wus_sg13g2
-     - -96.4 ps on 1 of 23,183 endpoints, inside the sequencer's symbol read,
-       hold +28.2 ps (fourth full pass, flow 1054533)
-     - The path is internal, so the port budgets hold. At the slow corner the
-       macro is not yet signed off at 184.32 MHz.
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7
      - lane 0 40.6 ps and lane 1 31.1 ps at SS, 32.5 ps and 31.1 ps at FF,
-       after three attempts (fifth full pass, flow 37df4e6)
+       after three attempts
      - None at the pins. Sign-off timing includes the skew and passes.
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7_eco
      - lane 0 40.5 ps and lane 1 31.0 ps at SS, 32.4 ps and 31.0 ps at FF
-       (leakage ECO on the fifth pass)
      - None at the pins. The ECO keeps the clock tree of wus_asap7, and
        sign-off timing includes the skew and passes.
    * - clock skew within a lane against 0.100 ns, and clock-pin slew against
        0.150 ns
      - wus_sg13g2
-     - lane 0 0.312 ns and lane 1 0.283 ns at slow, 0.152 ns and 0.103 ns at
-       fast, 122 flip-flop clock pins over 0.150 ns at slow, worst 0.217 ns,
-       on each corner's SPEF (fourth full pass, flow 1054533)
+     - lane 0 0.291 ns and lane 1 0.269 ns at slow, 0.148 ns and 0.098 ns at
+       fast, 103 flip-flop clock pins over 0.150 ns at slow, worst 0.201 ns,
+       on each corner's SPEF
      - None at the pins. Sign-off timing includes both.
+   * - clk_core against clk_axi at the crossing registers, slow
+     - wus_sg13g2
+     - -0.099 ns in func and -0.096 ns in shift against 0.100 ns, met with
+       1 to 4 ps to spare
+     - Any skew that your tree leaves between the two clock pins adds to
+       this difference, so balance them closely.
    * - detailed routing repeats exactly only on a quiet machine
      - both
-     - run record Repeatability of the flow stages
+     - run record Repeatability of the flow stages; the release run repeated
+       the ASAP7 routing of the fifth pass exactly on a loaded machine
      - A rebuild of one commit can give another routed database, so take all
        views of a level from one build.
    * - the sign-off command's RTL proof on SG13G2 can fail on a loaded
        machine, when a time limit of its own makes it read the RTL another
        way
      - wus_sg13g2
-     - passed in the fourth full pass, flow 1054533, run record RTL proof on
-       SG13G2
+     - passed in each sign-off run of the release run, run record RTL proof
+       on SG13G2
      - None on the views. A rerun that fails this way on the same files
        reflects no change of the design.
    * - cells above the first plan estimate
      - both
-     - 57,214 (fifth full pass) and 57,086 (fourth full pass) at synthesis,
-       against 46,000 and 30,000
+     - 57,214 and 57,086 at synthesis, against 46,000 and 30,000
      - None. The outline was fixed at RTL freeze from the real size.
 
-.. list-table:: What the sign-off did not cover, wus_asap7 fifth full pass, flow 37df4e6, wus_sg13g2 fourth full pass, flow 1054533, wus_asap7_eco leakage ECO on the fifth pass
+All figures in this table are from the release run, 749f180.
+
+.. list-table:: What the sign-off did not cover, release run, 749f180
    :header-rows: 1
 
    * - Item

@@ -490,10 +490,50 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck (16,416 stock markers)
      - 9,663 um2 (64.6%)
      - leakage_eco.rst
+   * - weak-sg13g2-1
+     - wus_sg13g2
+     - ECO stage at a81301b on the routed database of full-sg13g2-4, 24 weak drivers buffered, sign-off slack check PASS (run stopped during DRC)
+     - +0.070 ns (sign-off, slow)
+     - 0
+     - +0.031 ns fast (stage)
+     - 0
+     - 0 router, deck not finished
+     - not measured
+     - weak_drivers.rst
+   * - release-asap7
+     - wus_asap7
+     - make signoff from an empty build folder at 749f180 with --record, then --release, SIGNOFF PASS in both
+     - +12.3 ps (sign-off, SS)
+     - 0
+     - +5.8 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - release.rst
+   * - release-asap7-eco
+     - wus_asap7_eco
+     - leakage ECO in the same make signoff on the database of release-asap7, 28,182 cells resized, then --release, SIGNOFF PASS in both
+     - +5.5 ps (sign-off, SS)
+     - 0
+     - +5.7 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - release.rst
+   * - release-sg13g2
+     - wus_sg13g2
+     - make signoff from an empty build folder at 749f180 with --record, first sign-off SIGNOFF FAIL on a stale pending row, second SIGNOFF PASS, then --release SIGNOFF PASS
+     - +0.044 ns (sign-off, slow)
+     - 0
+     - +30.5 ps fast
+     - 0
+     - 0 router, 0 deck
+     - 1,334,404 um2 (67.9%)
+     - release.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares each run with. It is written by ``signoff run --record``, here on
-the databases of the runs full-asap7-5, full-sg13g2-4 and leak-asap7-2.
+compares each run with. It is written by ``signoff run --record``, here in the release run
+(release-asap7, release-asap7-eco and release-sg13g2).
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

@@ -18,91 +18,81 @@ hardened as two flat macros:
 
 ## Status
 
-Not signed off as a whole. wus_asap7 and its leakage-recovery ECO
-wus_asap7_eco both get SIGNOFF PASS from the sign-off command, but the
-project's own clock check misses the skew within a lane on both.
-wus_sg13g2 ends SIGNOFF OPEN, with setup open on one endpoint. The RTL was
-frozen at commit b5b8599 (LANES = 2) and changed after freeze at 9b2d081 and
-5aab866, for reasons from the sign-off reports (doc/specification.rst, RTL
-freeze).
+Release 1.0 is commit 749f180. The release run built every level from an
+empty build folder with `make signoff` at that commit's content and then ran
+the sign-off command's release bars on each level (runs/release.rst). The
+sign-off command gives SIGNOFF PASS on wus_asap7, wus_asap7_eco and
+wus_sg13g2 inside `make signoff`, and again with `--release`. `make signoff`
+ran twice on the same build. In the first run, SG13G2's sign-off read the
+open-item list a minute before the release commit took the SG13G2 setup row
+out of it, and failed on that row alone. In the second run the machine ran
+out of memory and stopped the ECO level's sign-off, which then passed when
+run alone with the same options. Every figure below comes from the release
+run.
 
-The levels' figures come from different runs:
-- wus_asap7 from the fifth full pass at flow 37df4e6 (runs/fifth_pass.rst),
-  built from the clock tree on with the earlier stages copied from a clone
-  of the same inputs. The later commits leave ASAP7's commands as they were
-  (the record says which).
-- wus_asap7_eco from the leakage ECO on that database at 35569c4
-  (runs/leakage_eco.rst). It swapped 28,182 cells to a higher threshold
-  voltage of the same footprint, with placement and routing unchanged.
-  RVT went from 51.5% to 95.6% of the cells, and leakage at the workload
-  (typical corner) from 59.9 to 20.6 uW.
-- wus_sg13g2 from the fourth full pass at flow 1054533
-  (runs/fourth_pass.rst). The fifth pass's tree change read 0.1 ns worse
-  in setup on SG13G2 and was kept on ASAP7 only, so SG13G2's flow gives
-  the fourth pass's commands. Its own checks and views were run again
-  with the current scripts at e7d8898.
+The design is still not signed off as a whole, because the project's own
+clock check fails on every level. It misses the skew within a lane, and on
+SG13G2 also the register clock-pin slew. Both stay open in
+`signoff/pending` with their best figures after three attempts
+(runs/clock_balance.rst, runs/post_route_balance.rst,
+runs/fifth_pass.rst). The RTL was frozen at commit b5b8599 (LANES = 2) and
+changed after freeze at 9b2d081 and 5aab866, for reasons from the sign-off
+reports (doc/specification.rst, RTL freeze).
 
-The sign-off command ran on each level's final database with `--record`,
-which renewed `runs/signoff.csv`. `make signoff` has not run end to end with
-the ECO level in it. Each step ran as it runs them.
-
-Closed by the fifth pass and the ECO:
-- The leakage-recovery ECO (wus_asap7_eco), signed off.
-- ASAP7 port-register skew 38.6 to 19.7 ps, clock skew 56.7 to 40.6 ps,
-  hold buffers 2,721 to 2,051.
-- The hand-off views of every level, with their own test (`make
-  check-views`, runs/views.rst).
+Closed by the release run:
+- SG13G2 setup at the slow corner, +0.044 ns (it was -0.096 ns on one
+  endpoint). The ECO stage now buffers the weak drivers of long wires on
+  failing paths (runs/weak_drivers.rst).
+- One `make signoff` run that builds all three levels, ECO included, and
+  their views, and runs the sign-off command and the own checks on each.
 
 Open (each with its figure in `signoff/pending`):
-- SG13G2 setup at the slow corner, -96.4 ps on one endpoint (from
-  -1.096 ns on 141), in the 48:1 symbol read, whose capture clock arrives
-  0.41 ns before its launch clock inside the sequencer.
-- Clock skew within a lane at slow, against 25 ps and 0.100 ns, after three
-  attempts (runs/clock_balance.rst, runs/post_route_balance.rst,
-  runs/fifth_pass.rst): ASAP7 40.6 and 31.1 ps, SG13G2 0.312 and 0.283 ns.
-  SG13G2 also has 122 register clock pins over the check's 0.150 ns slew
-  at slow on each corner's SPEF.
-- The ECO stage's setup repair stops on RSZ-0074 at a net whose stored
-  global route misses pins. It falls back to repair without buffering,
-  then to sizing alone (runs/fifth_pass.rst).
-- Detailed routing repeats exactly only on a quiet machine
+- Clock skew within a lane at slow, against 25 ps and 0.100 ns: ASAP7
+  40.6 and 31.1 ps, SG13G2 0.291 and 0.269 ns.
+- SG13G2 register clock-pin slew at slow, 103 pins over the check's
+  0.150 ns on each corner's SPEF.
+- The ECO stage's own setup repair can still stop on RSZ-0074 at a net
+  whose stored global route misses pins. It then falls back to repair
+  without buffering and to sizing alone, and the weak-driver buffers are
+  placed before it runs.
+- Detailed routing repeated exactly on ASAP7 in the release run under a
+  loaded machine, but an earlier pass parted at track assignment
   (runs/repeatability.rst).
 - The SG13G2 RTL proof has a time limit of the sign-off command's own that
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
   the specification tables them by unit and kind.
-- No release has been made.
 
 ## Targets and results
 
 | target | wus_asap7 | wus_asap7_eco | wus_sg13g2 | source |
 |---|---|---|---|---|
-| run | fifth pass, 37df4e6 | leakage ECO, 35569c4 | fourth pass, 1054533 | runs/ |
-| verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN | signoff run |
+| run | release run, 749f180 | release run, 749f180 | release run, 749f180 | runs/release.rst |
+| verdict of the sign-off command, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff run |
 | clk_core period | 1017.25 ps | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 / +135.1 / +199.7 ps | -0.096 / +1.094 / +1.533 ns | signoff run |
-| setup TNS, func, slow | 0 | 0 | -0.096 ns (1 endpoint) | same |
-| setup WNS, shift, slow | +3.62 ns | +3.53 ns | +10.88 ns | same |
-| hold WNS, worst corner | +5.8 ps at FF | +5.7 ps at FF | +28.2 ps at typical | same |
+| setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 / +135.1 / +199.7 ps | +0.044 / +1.036 / +1.504 ns | signoff run |
+| setup TNS, func, slow | 0 | 0 | 0 | same |
+| setup WNS, shift, slow | +3.62 ns | +3.53 ns | +10.83 ns | same |
+| hold WNS, worst corner | +5.8 ps at FF | +5.7 ps at FF | +30.5 ps at fast | same |
 | slew, capacitance, fanout | pass | pass | pass | same |
 | router violations, DRC, LVS | 0, 0 (16,416 stock-class markers), pass | 0, 0 (16,416), pass | 0, 0, pass | same |
 | antenna | no rules | no rules | pass | same |
-| static IR drop (at most 3% / 2%) | 0.50% | 0.50% | 0.05% | same |
-| power at the workload, typical | 16.31 mW | 15.82 mW | 78.88 mW (clock 22.2 mW) | same |
-| leakage at the workload, typical | 59.9 uW | 20.6 uW | 18 uW | same |
+| static IR drop (at most 3% / 2%) | 0.50% | 0.50% | 0.054% | same |
+| power at the workload, typical | 16.31 mW | 15.82 mW | 78.83 mW (clock 22.1 mW) | same |
+| leakage at the workload, typical | 59.9 uW | 20.6 uW | 17.7 uW | same |
 | cells changed by the ECO (resized, moved, rerouted nets) | | 28,182, 0, 0 | | signoff run, frozen check |
 | die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | same | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
 | utilization of the core, final (57% to 68%) | 64.6% | 64.6% | 67.9% | check_floorplan |
 | cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,214 | 57,086 (30,000) | synthesis |
-| placed cells, final | 63,855 | 63,855 | 75,178 | signoff run |
+| placed cells, final | 63,855 | 63,855 | 75,198 | signoff run |
 | SLVT share (at most 25%), RVT share (at least 30% after the ECO) | 0.10%, 51.5% | 0.04%, 95.6% | one Vt | check_vt_mix |
-| clock insertion and skew, whole die, slow | 0.57 ns, 40.6 ps | 0.57 ns, 40.5 ps | 4.31 ns, 0.426 ns | signoff run |
-| port register skew, slow (limit) | 19.7 ps (50.9 ps) | 19.6 ps (50.9 ps) | 130.6 ps (300 ps) | same |
-| skew within a lane, slow (25 ps / 100 ps) | 40.6 ps, 31.1 ps | 40.5 ps, 31.0 ps | 0.312 ns, 0.283 ns | check_clocks |
-| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | pass | 122 pins over, worst 0.217 ns | same |
+| clock insertion and skew, whole die, slow | 0.57 ns, 40.6 ps | 0.57 ns, 40.5 ps | 4.35 ns, 0.358 ns | signoff run |
+| port register skew, slow (limit) | 19.7 ps (50.9 ps) | 19.6 ps (50.9 ps) | 109.7 ps (300 ps) | same |
+| skew within a lane, slow (25 ps / 100 ps) | 40.6 ps, 31.1 ps | 40.5 ps, 31.0 ps | 0.291 ns, 0.269 ns | check_clocks |
+| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | pass | 103 pins over, worst 0.201 ns | same |
 | region mean against the port registers' mean (25 ps / 150 ps) | pass | pass | pass | same |
-| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -6.4 ps func, +6.9 ps shift | -6.5 ps func, +6.7 ps shift | -2 ps func, +2 ps shift | same |
-| hold buffers, final | 2,051 | 2,051 | 116 | stage logs |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -6.4 ps func, +6.9 ps shift | -6.5 ps func, +6.7 ps shift | -0.099 ns func, -0.096 ns shift | same |
+| hold buffers, final | 2,051 | 2,051 | 109 | final netlist |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | 429 | bench run workload |
 | bench items passing | 16 of 16 | 16 of 16 | 16 of 16 | signoff run |
@@ -157,6 +147,7 @@ make check-views LEVEL=wus_asap7     # the views' own test
 make fit-rc LEVEL=wus_sg13g2         # fit flow/sg13g2_rc.tcl to a routed build's sign-off extraction
 make signoff                         # both levels and the leakage ECO to GDS, the sign-off command and the own checks
 SIGNOFF_OPTIONS=--record make signoff # the same, renewing runs/signoff.csv from the run's figures
+signoff run signoff/wus_sg13g2.toml --release --out build/signoff_release/wus_sg13g2 # a level's release bars, after make signoff
 python3 model/gen_cases.py --check   # the committed cases match the model
 ```
 
