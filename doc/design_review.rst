@@ -221,7 +221,10 @@ by hand from the kit's slow tables and the fitted wire RC.
        sits one gate, one gate driver and one leaf below its tap's branch
        buffer.
      - gate stage log and check_clocks lane rows, runs clock-sg13g2-1 and
-       clock-sg13g2-2 (runs/clock_network.rst)
+       clock-sg13g2-2 (runs/clock_network.rst), and the clock cost
+       script's registers per gate in the release 1.1 run
+       (run record Release 1.1: 341 gates of at most 48 registers, none
+       ungated). The lane skew target is still missed (0.261 / 0.273 ns).
    * - K2
      - About 1,470 of clk_core's 1,550 ungated registers lie in the center,
        so center taps would need two more levels than the lane-end taps,
@@ -232,7 +235,8 @@ by hand from the kit's slow tables and the fitted wire RC.
        up to six gates each, with every level sized to its median stage
        delay. The clock check reports each tap's insertion.
      - check_clocks tap rows and the sign-off command's port-register skew,
-       run clock-sg13g2-2
+       run clock-sg13g2-2, and the release 1.1 run (tap means 1.911 to
+       1.975 ns, port-register skew 159.4 ps, run record Release 1.1)
    * - K3
      - The rst_axi_n synchronizer sits in the west end, about 1.4 mm from
        the AXI units, and gates the AXI ready and valid outputs. Fed from
@@ -244,7 +248,8 @@ by hand from the kit's slow tables and the fitted wire RC.
        delayed to the center insertion. The west end stays a clk_axi region
        of the clock check.
      - check_clocks clk_axi region rows and crossing balance, run
-       clock-sg13g2-2
+       clock-sg13g2-2, and the release 1.1 run (west end -0.047 ns in
+       shift, crossing +0.083 ns, run record Release 1.1)
    * - K4
      - The kit's stock RC has no slow corner and half the Metal5
        capacitance that the sign-off extraction finds, so a repeater spacing
@@ -255,4 +260,5 @@ by hand from the kit's slow tables and the fitted wire RC.
        scale and the slow table of sg13g2_buf_16, the feed is split at its
        middle, and a sg13g2_buf_16 stands at each clock pin.
      - check_clocks trunk slew row on each corner's SPEF, run
-       clock-sg13g2-2
+       clock-sg13g2-2, and the release 1.1 run (0.150 ns at slow, at the
+       check's bound, run record Release 1.1)

@@ -19,29 +19,36 @@ interface specification gives in full.
    * - wus_asap7_eco
      - ASAP7
      - the ASAP7 deliverable, the leakage-recovery ECO of wus_asap7
-     - release run, 749f180
+     - release 1.0 run, 749f180, repeated exactly by the release 1.1 run,
+       ec8b2c0
      - SIGNOFF PASS, with the project's clock check open
    * - wus_asap7
      - ASAP7
      - the closed database under the ECO
-     - release run, 749f180
+     - release 1.0 run, 749f180, repeated exactly by the release 1.1 run,
+       ec8b2c0
      - SIGNOFF PASS, with the project's clock check open
    * - wus_sg13g2
      - IHP SG13G2
      - the SG13G2 deliverable
-     - release run, 749f180
+     - release 1.1 run, ec8b2c0
      - SIGNOFF PASS, with the project's clock check open
 
-These are release 1.0. The sign-off command passes on every level, in the
-release run's ``make signoff`` and with its release bars. The macros are
+These are release 1.1, which changed SG13G2's clock network alone. The
+sign-off command passes on every level, in the release 1.1 run's ``make
+signoff`` and with its release bars. The macros are
 still not signed off as a whole, because the project's own clock check
 misses the skew within a lane on every level, and the register clock-pin
 slew on SG13G2. The open items are listed at the end, each with its effect
 on integration.
 
-Each measured figure below comes from the release run (run record Release
-1.0), which built every level from an empty build folder at release commit
-749f180. Sign-off figures are from the sign-off command's reports on the
+Each measured figure below comes from a release run that built every level
+from an empty build folder. Figures of wus_sg13g2 come from the release 1.1
+run at release commit ec8b2c0 (run record Release 1.1). Figures of the ASAP7
+levels that name release 1.0's run (749f180, run record Release 1.0) hold
+for release 1.1 as well: the release 1.1 run rebuilt both ASAP7 levels into
+the same databases and views, and the sign-off command and the own checks
+gave the same figures. Sign-off figures are from the sign-off command's reports on the
 final databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are
 from the project's own checks on the same databases and their hand-off
 views. Each figure stands in one table only.
@@ -259,7 +266,7 @@ wus_asap7
 wus_sg13g2
 ~~~~~~~~~~
 
-.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release run, 749f180
+.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release 1.1 run, ec8b2c0
    :header-rows: 1
 
    * - Group
@@ -351,7 +358,7 @@ wus_sg13g2
      - y 349.860 to 365.820
      - 0.200 x 0.720
 
-.. list-table:: Supply pins of wus_sg13g2, release run, 749f180
+.. list-table:: Supply pins of wus_sg13g2, release 1.1 run, ec8b2c0
    :header-rows: 1
 
    * - Net
@@ -373,7 +380,7 @@ wus_sg13g2
      - 50.400
      - x 29.080 to 2804.680, y 11.120 to 703.710
 
-.. list-table:: Obstructions of wus_sg13g2, release run, 749f180
+.. list-table:: Obstructions of wus_sg13g2, release 1.1 run, ec8b2c0
    :header-rows: 1
 
    * - Layers
@@ -412,7 +419,7 @@ reach past the pins.
 On SG13G2 the pins are on TopMetal1, and TopMetal2 is left to the chip. Run
 your TopMetal2 straps across the macro and drop TopVia2 onto each TopMetal1
 strap that they cross. The macro holds no TopMetal2 shape (project check
-``check_top_metal2`` on the GDS of the release run, 749f180), so
+``check_top_metal2`` on the GDS of the release 1.1 run, ec8b2c0), so
 every TopMetal2 line over it is yours, and you must check the kit's rule
 TM2.bR on it. The rule keeps two TopMetal2 lines at least 5 um apart where
 either of them is wider than 5 um and they run side by side for more than
@@ -428,7 +435,7 @@ the part inside the macro, static, at the typical corner, with the power of
 the workload below and an ideal supply on each pin shape. The rest of the
 limit is left to the chip, at each strap.
 
-.. list-table:: Static IR drop per rail, sign-off command, release run, 749f180
+.. list-table:: Static IR drop per rail, sign-off command, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
    :header-rows: 1
 
    * - Level
@@ -449,12 +456,12 @@ limit is left to the chip, at each strap.
    * - wus_sg13g2
      - VDD
      - 2% of 1.20 V, 24.0 mV
-     - 0.05%, 0.64 mV
-     - 1.95%, 23.4 mV
+     - 0.06%, 0.72 mV
+     - 1.94%, 23.3 mV
    * - wus_sg13g2
      - VSS
      - 2% of 1.20 V, 24.0 mV
-     - 0.05%, 0.58 mV
+     - 0.05%, 0.65 mV
      - 1.95%, 23.4 mV
    * - wus_asap7_eco
      - VDD
@@ -528,7 +535,7 @@ pins of its flip-flops. Balance each clock pin in your tree as a sink with the
 mean insertion below, because the port budgets count from that mean. The
 spread is the range over all flip-flops of the clock.
 
-.. list-table:: Clock insertion delay, release run, 749f180
+.. list-table:: Clock insertion delay, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
    :header-rows: 1
 
    * - Level
@@ -576,39 +583,39 @@ spread is the range over all flip-flops of the clock.
    * - wus_sg13g2
      - clk_core
      - slow
-     - 4.264 ns
-     - 4.099 ns, 4.457 ns
-     - 0.358 ns
+     - 1.941 ns
+     - 1.781 ns, 2.100 ns
+     - 0.319 ns
    * - wus_sg13g2
      - clk_core
      - typical
-     - 2.624 ns
+     - 1.256 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_core
      - fast
-     - 1.724 ns
-     - 1.642 ns, 1.790 ns
-     - 0.148 ns
+     - 0.861 ns
+     - 0.797 ns, 0.956 ns
+     - 0.159 ns
    * - wus_sg13g2
      - clk_axi
      - slow
-     - 4.349 ns
-     - 4.273 ns, 4.451 ns
-     - 0.177 ns
+     - 1.870 ns
+     - 1.756 ns, 2.009 ns
+     - 0.253 ns
    * - wus_sg13g2
      - clk_axi
      - typical
-     - 2.690 ns
+     - 1.213 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_axi
      - fast
-     - 1.793 ns
-     - 1.746 ns, 1.838 ns
-     - 0.092 ns
+     - 0.830 ns
+     - 0.763 ns, 0.876 ns
+     - 0.113 ns
 
 The mean is the sign-off command's, on its own extraction at each corner. The
 range and spread are those of the project's clock check (``make
@@ -622,7 +629,7 @@ below. Any skew that your tree leaves between the two pins adds to that
 difference. The Liberty models hold no path between the two clocks, so time
 that skew in your flat timing, with the netlist and SPEF of the macro.
 
-.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release run, 749f180
+.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
    :header-rows: 1
 
    * - Level
@@ -642,13 +649,13 @@ that skew in your flat timing, with the netlist and SPEF of the macro.
      - 25 ps
    * - wus_sg13g2
      - slow
-     - -0.099 ns
-     - -0.096 ns
+     - +0.083 ns
+     - +0.083 ns
      - 0.100 ns
    * - wus_sg13g2
      - fast
-     - -0.071 ns
-     - -0.070 ns
+     - +0.027 ns
+     - +0.027 ns
      - 0.100 ns
 
 Resets
@@ -685,7 +692,7 @@ alone does to the other.
 In the first cycle after a domain reset ends, its ports accept transfers. The
 project's four-state reset check held both resets low for 4 clk_axi cycles on
 the final netlist of each level and found all control outputs known after
-release (release run, 749f180). With ``scan_mode`` high the synchronizers are bypassed, and
+release (release runs, 749f180 and ec8b2c0). With ``scan_mode`` high the synchronizers are bypassed, and
 each reset pin drives its domain directly.
 
 Port budgets
@@ -786,7 +793,7 @@ stitched by location, and no chain crosses between the clocks. In shift drive
 ``scan_en`` opens all clock gates, and ``scan_mode`` takes the resets straight
 from the pins. In functional mode tie both low.
 
-.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release run, 749f180
+.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release runs, 749f180 and ec8b2c0
    :header-rows: 1
 
    * - Chains
@@ -826,27 +833,27 @@ which came from a simulation without cell delays, so glitch power is left out.
 
    * - Figure
      - wus_asap7, release run, 749f180
-     - wus_sg13g2, release run, 749f180
+     - wus_sg13g2, release 1.1 run, ec8b2c0
      - wus_asap7_eco, release run, 749f180
    * - total
      - 16.31 mW
-     - 78.83 mW
+     - 73.26 mW
      - 15.82 mW
    * - internal, switching
      - 10.71 mW, 5.54 mW
-     - 56.08 mW, 22.73 mW
+     - 52.21 mW, 21.04 mW
      - 10.32 mW, 5.48 mW
    * - leakage
      - in the Vt mix and leakage table
-     - 0.0177 mW
+     - 0.0173 mW
      - in the Vt mix and leakage table
    * - clock tree, flip-flops, logic
      - 5.09 mW, 6.01 mW, 5.21 mW
-     - 22.14 mW, 41.24 mW, 15.45 mW
+     - 16.36 mW, 41.17 mW, 15.74 mW
      - 5.02 mW, 5.71 mW, 5.09 mW
    * - workload length, energy
      - 23.71 us, 386.8 nJ
-     - 126.50 us, 9.973 uJ
+     - 126.50 us, 9.268 uJ
      - 23.71 us, 375.1 nJ
 
 The ECO level wus_asap7_eco
@@ -1025,7 +1032,7 @@ delays interpolate, so the differences found stay well inside it (run record
 
    * - Figure
      - wus_asap7, release run, 749f180
-     - wus_sg13g2, release run, 749f180
+     - wus_sg13g2, release 1.1 run, ec8b2c0
      - wus_asap7_eco, release run, 749f180
    * - tolerance of the models against the flat boundary timing
      - 2 ps
@@ -1037,7 +1044,7 @@ delays interpolate, so the differences found stay well inside it (run record
      - 0.0002 ps
    * - largest difference, clock to output, any corner
      - 0.79 ps
-     - 1.95 ps
+     - 1.13 ps
      - 0.79 ps
 
 The latest and earliest clock-to-output tables differ most at
@@ -1045,8 +1052,67 @@ The latest and earliest clock-to-output tables differ most at
 because that output changes latest through its domain's reset synchronizer
 and earliest from its own register. These two figures were read on the
 views of the fifth and fourth passes (run record "Hand-off views and their
-test"). The release run's ASAP7 models are the same files, and its SG13G2
-models were not read for them.
+test"). The release runs' ASAP7 models are the same files, and the SG13G2
+models of release 1.0 and 1.1 were not read for them.
+
+Each model gives each clock pin the macro's clock insertion as a clock tree
+path: the earliest and the latest arrival at the clocked pins inside the
+macro, for a rising and a falling clock edge. Balance the macro's clock
+pins in your tree against these. They moved with the new clock network of
+release 1.1. The models of both ASAP7 levels did not change.
+
+.. list-table:: Clock tree paths of the SG13G2 models, rising edge (falling in brackets), release 1.0 (749f180) and 1.1 (ec8b2c0)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest, 1.0
+     - Latest, 1.0
+     - Earliest, 1.1
+     - Latest, 1.1
+   * - slow
+     - clk_core
+     - 4.025 (3.457) ns
+     - 4.383 (4.045) ns
+     - 1.726 (1.680) ns
+     - 2.044 (1.960) ns
+   * - slow
+     - clk_axi
+     - 4.227 (3.547) ns
+     - 4.405 (3.938) ns
+     - 1.699 (1.503) ns
+     - 1.952 (1.858) ns
+   * - typical
+     - clk_core
+     - 2.485 (2.193) ns
+     - 2.686 (2.525) ns
+     - 1.124 (1.102) ns
+     - 1.340 (1.295) ns
+   * - typical
+     - clk_axi
+     - 2.606 (2.268) ns
+     - 2.730 (2.490) ns
+     - 1.100 (0.957) ns
+     - 1.258 (1.201) ns
+   * - fast
+     - clk_core
+     - 1.618 (1.428) ns
+     - 1.766 (1.658) ns
+     - 0.777 (0.762) ns
+     - 0.936 (0.902) ns
+   * - fast
+     - clk_axi
+     - 1.731 (1.513) ns
+     - 1.823 (1.652) ns
+     - 0.742 (0.639) ns
+     - 0.855 (0.816) ns
+
+The values are ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``wus_sg13g2_CORNER.lib`` in the views of each release run; the ``_min``
+models carry the same values. They differ from the register range of the
+insertion table (at slow, clk_core 1.781 to 2.100 ns), which the clock check
+reads at the flip-flops' clock pins. Which pins the model writer spans was
+not examined.
 
 A model holds the boundary timing of the functional mode only, and no path
 between clk_core and clk_axi inside the macro. For shift mode and for the
@@ -1060,7 +1126,7 @@ and your flat timing must read its netlist and SPEF.
 Open items
 ----------
 
-.. list-table:: Open items of release 1.0
+.. list-table:: Open items of release 1.1
    :header-rows: 1
 
    * - Item
@@ -1080,28 +1146,33 @@ Open items
    * - clock skew within a lane against 0.100 ns, and clock-pin slew against
        0.150 ns
      - wus_sg13g2
-     - lane 0 0.291 ns and lane 1 0.269 ns at slow, 0.148 ns and 0.098 ns at
-       fast, 103 flip-flop clock pins over 0.150 ns at slow, worst 0.201 ns,
+     - lane 0 0.261 ns and lane 1 0.273 ns at slow, 0.095 ns and 0.120 ns at
+       fast, 4 flip-flop clock pins over 0.150 ns at slow, worst 0.152 ns,
        on each corner's SPEF
      - None at the pins. Sign-off timing includes both.
+   * - whole-die skew against the release's 0.150 ns target
+     - wus_sg13g2
+     - 0.319 ns at slow (sign-off command)
+     - None at the pins. Sign-off timing includes it.
    * - clk_core against clk_axi at the crossing registers, slow
      - wus_sg13g2
-     - -0.099 ns in func and -0.096 ns in shift against 0.100 ns, met with
-       1 to 4 ps to spare
+     - +0.083 ns in func and shift, within the check's 0.100 ns and outside
+       the release's 0.075 ns target
      - Any skew that your tree leaves between the two clock pins adds to
        this difference, so balance them closely.
    * - detailed routing repeats exactly only on a quiet machine
      - both
-     - run record Repeatability of the flow stages; the release run repeated
-       the ASAP7 routing of the fifth pass exactly on a loaded machine
+     - run record Repeatability of the flow stages; the release 1.0 run
+       repeated the ASAP7 routing of the fifth pass exactly, and the release
+       1.1 run repeated release 1.0's ASAP7 databases exactly
      - A rebuild of one commit can give another routed database, so take all
        views of a level from one build.
    * - the sign-off command's RTL proof on SG13G2 can fail on a loaded
        machine, when a time limit of its own makes it read the RTL another
        way
      - wus_sg13g2
-     - passed in each sign-off run of the release run, run record RTL proof
-       on SG13G2
+     - passed in each sign-off run of the release runs, run record RTL
+       proof on SG13G2
      - None on the views. A rerun that fails this way on the same files
        reflects no change of the design.
    * - cells above the first plan estimate
@@ -1109,9 +1180,10 @@ Open items
      - 57,214 and 57,086 at synthesis, against 46,000 and 30,000
      - None. The outline was fixed at RTL freeze from the real size.
 
-All figures in this table are from the release run, 749f180.
+All figures in this table are from the release runs, 749f180 (ASAP7) and
+ec8b2c0 (SG13G2).
 
-.. list-table:: What the sign-off did not cover, release run, 749f180
+.. list-table:: What the sign-off did not cover, release runs, 749f180 and ec8b2c0
    :header-rows: 1
 
    * - Item

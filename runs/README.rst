@@ -581,10 +581,42 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router
      - not measured
      - clock_network.rst
+   * - release11-asap7
+     - wus_asap7
+     - make signoff from an empty build folder at ec8b2c0 with --record, one invocation; every database and view equal to release-asap7's
+     - +12.3 ps (sign-off, SS)
+     - 0
+     - +5.8 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - release_1_1.rst
+   * - release11-asap7-eco
+     - wus_asap7_eco
+     - leakage ECO in the same make signoff; databases and views equal to release-asap7-eco's
+     - +5.5 ps (sign-off, SS)
+     - 0
+     - +5.7 ps FF
+     - 0
+     - 0 router, 0 deck (16,416 stock markers)
+     - 9,663 um2 (64.6%)
+     - release_1_1.rst
+   * - release11-sg13g2
+     - wus_sg13g2
+     - the same make signoff: new clock network, routed, ECO (one weak driver buffered), final, views, SIGNOFF PASS
+     - +0.058 ns (sign-off, slow)
+     - 0
+     - +36.1 ps fast
+     - 0 (2 congested cells after repair at global route)
+     - 0 router, 0 deck
+     - 1,324,735 um2 (67.4%)
+     - release_1_1.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares each run with. It is written by ``signoff run --record``, here in the release run
-(release-asap7, release-asap7-eco and release-sg13g2).
+compares each run with. It is written by ``signoff run --record``, last in the release 1.1 run
+(release11-asap7, release11-asap7-eco and release11-sg13g2). That run left
+the ASAP7 rows as release 1.0's run wrote them, since their figures did not
+change.
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

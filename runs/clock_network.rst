@@ -526,8 +526,49 @@ crossing worse, which the tree stage's estimates did not show, so that
 change was taken back (min_clock_layer Metal2 again). The trunk's feed
 stage thus still routes where the router puts it, and its double-width
 rule applies only where that is Metal4 or Metal5. The flow on main is
-clock-sg13g2-2's with the leaf bound and the west branch, which has not
-been routed as a whole.
+clock-sg13g2-2's with the leaf bound and the west branch.
+
+Release 1.1 run
+---------------
+
+The release 1.1 run (run record Release 1.1) routed that flow as a whole,
+from an empty build folder at ec8b2c0.
+
+.. list-table:: Clock check, slow corner, release 1.1 run against clock-sg13g2-2 and clock-sg13g2-3
+   :header-rows: 1
+
+   * - Figure
+     - clock-sg13g2-2
+     - clock-sg13g2-3
+     - release 1.1 run
+   * - mean insertion clk_core
+     - 1.949 ns
+     - 1.733 ns
+     - 1.941 ns
+   * - skew within lane 0 / lane 1
+     - 0.234 / 0.258 ns
+     - 0.269 / 0.283 ns
+     - 0.261 / 0.273 ns
+   * - register clock pins over 0.150 ns
+     - 4, worst 0.153 ns
+     - 0, worst 0.142 ns
+     - 4, worst 0.152 ns
+   * - clk_axi west end against its port registers, shift
+     - -0.192 ns
+     - within 0.150 ns
+     - -0.047 ns
+   * - crossing balance, func
+     - +0.065 ns
+     - +0.118 ns
+     - +0.083 ns
+   * - trunk slew, worst pin
+     - 0.153 ns
+     - 0.212 ns
+     - 0.150 ns (clk_core_trunk_east/A)
+
+The west branch met its bound. The leaf bound did not keep every register
+clock pin under 0.150 ns once the clock nets could take Metal2 and Metal3
+again. Both lane skews came out between those of the two runs before.
 
 Not measured
 ------------

@@ -38,18 +38,18 @@ wus_asap7_eco,wire_length_um,333185
 wus_sg13g2,bench_decision_cycles,429
 wus_sg13g2,bench_lanes,2
 wus_sg13g2,bench_symbol_cycles,384
-wus_sg13g2,cell_area_um2,1.3344e+06
+wus_sg13g2,cell_area_um2,1.32474e+06
 wus_sg13g2,core_area_um2,1.96565e+06
 wus_sg13g2,decision_margin_cycles,45
 wus_sg13g2,die_area_um2,2.04788e+06
-wus_sg13g2,excepted_endpoints,1956
+wus_sg13g2,excepted_endpoints,2034
 wus_sg13g2,exceptions,6
-wus_sg13g2,hold_slack_ns,0.030454
+wus_sg13g2,hold_slack_ns,0.03609
 wus_sg13g2,lane_symbol_cycles,768
 wus_sg13g2,max_delays_ns,22.7127
 wus_sg13g2,period_ns,5.42534
-wus_sg13g2,power_mw,78.8328
-wus_sg13g2,setup_slack_ns,0.044129
+wus_sg13g2,power_mw,73.2633
+wus_sg13g2,setup_slack_ns,0.057812
 wus_sg13g2,synth_cells,57086
-wus_sg13g2,timed_endpoints,46503
-wus_sg13g2,wire_length_um,4.3087e+06
+wus_sg13g2,timed_endpoints,46750
+wus_sg13g2,wire_length_um,4.31573e+06

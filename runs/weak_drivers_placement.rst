@@ -194,6 +194,68 @@ nothing, because no path came within its 0.03 ns margin::
    Timing on extracted parasitics, before the ECO
      setup slow WNS 0.093 TNS 0.000
 
+Release 1.1 run
+---------------
+
+In the release 1.1 run (run record Release 1.1), the ECO's weak-driver step
+buffered one driver, on the one path that failed before the ECO::
+
+   Timing on extracted parasitics, before the ECO
+     setup slow WNS -0.073 TNS -0.073
+   Buffered u_sequencer.cell_2161/Y (slew 1.777) with sg13g2_buf_4 at 1680.48 215.46
+
+The driver is a ``sg13g2_nor4_1`` that drives 265 um to one load (the B1 pin
+of ``u_sequencer.cell_2199``, an ``sg13g2_a22oi_1``), on the path from
+``u_sequencer.address_valid`` to ``u_sequencer.issue_data[6]``. The
+placement step passed over it, because its slack at placement was over the
+step's 0.5 ns margin. Read on each stage database of the run with the same
+wire models as the step (placement estimates up to the clock tree, then
+global-route estimates; probe ``runs/probes/weak_probe.tcl``):
+
+.. list-table:: ``u_sequencer.cell_2161/Y`` by stage, slow corner, release 1.1 run
+   :header-rows: 1
+
+   * - Database
+     - Slew
+     - Slack
+   * - ``4_place.odb`` (ideal clocks)
+     - 1.454 ns
+     - +0.686 ns
+   * - ``6_cts.odb``
+     - 1.459 ns
+     - +0.496 ns
+   * - ``7_groute.odb``
+     - 1.483 ns
+     - +0.343 ns
+   * - ECO's extraction before the ECO
+     - 1.777 ns
+     - -0.073 ns
+
+The path lost 0.76 ns from placement to the extraction. Of that, 0.232 ns
+is clock skew: the launching register's clock arrives at 2.060 ns and the
+capturing one's at 1.828 ns (``eco_paths_before.rpt``). The 0.5 ns margin
+was set from release 1.0's loss on its worst placed path (0.3 ns), and it
+does not cover a path that also has the new network's skew against it.
+After the buffer and one resize, setup closed at +0.058 ns.
+
+On the same ``4_place.odb``, 1,359 gates and registers are still over
+0.3 ns. Seven of them are over 1.0 ns, each with more than 0.5 ns of slack
+(probe ``runs/probes/weak_count.tcl``)::
+
+   u_sequencer.cell_2161/Y                  1.454 ns  slack +0.686 ns
+   u_sequencer.cell_1479/Y                  1.243 ns  slack +0.559 ns
+   u_sequencer.cell_714/Y                   1.164 ns  slack +0.610 ns
+   u_lane_1.u_lane.u_combiner.cell_2346/Y   1.131 ns  slack +0.725 ns
+   u_lane_1.u_lane.u_combiner.cell_2659/Y   1.130 ns  slack +0.820 ns
+   u_regs.cell_14/Y                         1.064 ns  slack +5.218 ns
+   u_lane_1.u_lane.u_combiner.cell_2423/Y   1.043 ns  slack +0.741 ns
+
+So the step still leaves the ECO one weak driver to buffer in release 1.1.
+Buffering every driver over 1.0 ns whatever its slack (seven more buffers
+here), or a margin that adds the whole-die skew, would reach it at
+placement. Neither was run, since either changes every SG13G2 stage from
+placement on and the release run had already been made. It stays open.
+
 Not checked
 -----------
 

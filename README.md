@@ -18,84 +18,85 @@ hardened as two flat macros:
 
 ## Status
 
-Release 1.0 is commit 749f180. The release run built every level from an
-empty build folder with `make signoff` at that commit's content and then ran
-the sign-off command's release bars on each level (runs/release.rst). The
-sign-off command gives SIGNOFF PASS on wus_asap7, wus_asap7_eco and
-wus_sg13g2 inside `make signoff`, and again with `--release`. `make signoff`
-ran twice on the same build. In the first run, SG13G2's sign-off read the
-open-item list a minute before the release commit took the SG13G2 setup row
-out of it, and failed on that row alone. In the second run the machine ran
-out of memory and stopped the ECO level's sign-off, which then passed when
-run alone with the same options. Every figure of the targets table below
-comes from the release run.
+Release 1.1 is commit ec8b2c0. It redesigns SG13G2's clock network and
+leaves ASAP7 as released in 1.0 (749f180). The release 1.1 run built every
+level from an empty build folder with one `make signoff` at that commit,
+which exited 0, and then ran the sign-off command's release bars on each
+level (runs/release_1_1.rst). The sign-off command gives SIGNOFF PASS on
+wus_asap7, wus_asap7_eco and wus_sg13g2 inside `make signoff`. The release
+bars' verdicts are in the run record. The run rebuilt both ASAP7 levels into
+the same databases and views as release 1.0, and every ASAP7 figure below
+equals release 1.0's. Every figure of the targets table comes from the
+release 1.1 run unless it names another.
 
 The design is still not signed off as a whole, because the project's own
 clock check fails on every level. It misses the skew within a lane, and on
-SG13G2 also the register clock-pin slew. Both stay open in
-`signoff/pending` with their best figures after three attempts
-(runs/clock_balance.rst, runs/post_route_balance.rst,
-runs/fifth_pass.rst). The RTL was frozen at commit b5b8599 (LANES = 2) and
-changed after freeze at 9b2d081 and 5aab866, for reasons from the sign-off
-reports (doc/specification.rst, RTL freeze).
+SG13G2 also the register clock-pin slew (4 pins just over). Both stay open
+in `signoff/pending` with their best figures (runs/clock_balance.rst,
+runs/post_route_balance.rst, runs/fifth_pass.rst, runs/clock_network.rst).
+The RTL was frozen at commit b5b8599 (LANES = 2) and changed after freeze
+at 9b2d081 and 5aab866, for reasons from the sign-off reports
+(doc/specification.rst, RTL freeze).
 
-Release 1.1, a redesign of SG13G2's clock network, is in progress on main
-and not released. It changes the SG13G2 flow alone: ASAP7's stage inputs
-are the same files as in release 1.0 (runs/repeatability.rst). The new
-network (doc/specification.rst, Clocks, resets and test) splits the clock
-gates to at most 48 registers, runs an H-tree trunk of sg13g2_buf_16 from
-each clock pin to eight taps, and builds equal-depth local trees below
-them. Its first full run on the current design (run clock-sg13g2-2, flow
-f9ac11a, runs/clock_network.rst) against release 1.0, at the slow corner
-on the extracted parasitics:
+SG13G2's new clock network (doc/specification.rst, Clocks, resets and
+test) splits the clock gates to at most 48 registers, puts the ungated
+registers behind gates with their enables tied high, runs an H-tree trunk
+of sg13g2_buf_16 from each clock pin to eight taps, and builds equal-depth
+local trees below them. Release 1.0 against release 1.1, slow corner on
+the sign-off extraction:
 
-| figure | release 1.0 | clock-sg13g2-2 | target |
+| figure | release 1.0 (749f180) | release 1.1 (ec8b2c0) | target |
 |---|---|---|---|
-| mean insertion, clk_core | 4.26 ns | 1.95 ns | at most 3.0 ns |
-| skew within lane 0 / lane 1 | 0.291 / 0.269 ns | 0.234 / 0.258 ns | at most 0.100 ns |
-| skew over all registers | 0.358 ns (sign-off, both clocks) | 0.315 ns (clk_core), 0.333 ns (sign-off, both clocks) | at most 0.150 ns |
-| register clock pins over 0.150 ns | 103, worst 0.201 ns | 4, worst 0.153 ns | none |
-| crossing balance, func / shift | -0.099 / -0.096 ns | +0.065 / +0.065 ns | within 0.075 ns |
-| clock network cells, area, wire (clk_core) | 4,249, 72,097 um2, 532 mm | 3,317, 56,256 um2, 504 mm | |
-| clock network power at the workload, typical | 22.1 mW | 16.2 mW | lower, aim 18.5 mW |
-| setup WNS slow after routing, before the ECO | -0.353 ns | +0.093 ns | |
-| weak drivers buffered by the ECO | 20 | 0 | none |
-| total power at the workload, typical | 78.8 mW | 73.0 mW | |
-| sign-off command | SIGNOFF PASS | 28 checks pass (DRC, LVS, slack, clocks, equivalence among them); fails the record check alone, whose figures are release 1.0's | SIGNOFF PASS |
+| mean insertion, clk_core / clk_axi | 4.26 / 4.35 ns | 1.94 / 1.87 ns | at most 3.0 ns, met |
+| skew within lane 0 / lane 1 | 0.291 / 0.269 ns | 0.261 / 0.273 ns | at most 0.100 ns, missed |
+| whole-die skew (sign-off command) | 0.358 ns | 0.319 ns | at most 0.150 ns, missed |
+| register clock pins over 0.150 ns | 103, worst 0.201 ns | 4, worst 0.152 ns | none, missed |
+| crossing balance, func / shift | -0.099 / -0.096 ns | +0.083 / +0.083 ns | within 0.075 ns, missed (check limit 0.100 ns) |
+| trunk slew, worst pin | | 0.150 ns | 0.150 ns, met at the bound |
+| clock network cells, area, wire (clk_core) | 4,249, 72,097 um2, 532 mm | 3,317, 57,820 um2, 504 mm | |
+| clock power at the workload, typical | 22.1 mW | 16.4 mW | lower, aim 18.5 mW; met |
+| total power at the workload, typical | 78.8 mW | 73.3 mW | |
+| setup WNS, slow, before the ECO / signed off | -0.353 / +0.044 ns | -0.073 / +0.058 ns | at least 0, met |
+| hold WNS, worst corner | +30.5 ps | +36.1 ps | at least 0, met |
+| weak drivers buffered by the ECO | 20 | 1 | none, missed |
+| port-register skew (limit 300 ps) | 109.7 ps | 159.4 ps | |
 
-The figures of clock-sg13g2-2 come from the project's clock check and
-clock cost script. The skew targets are missed after seven attempts at the
-tree stage. The trunk's extracted slew (0.153 ns) and clk_axi's west end
-in shift mode (0.192 ns early of its port registers' mean, limit 0.150 ns)
-also miss. Run clock-sg13g2-3 routed three changes made after it: a
-tighter leaf slew bound (no clock pin over 0.150 ns, worst 0.142 ns),
-clk_axi's west branch finished on global-route estimates (within its
-bound), and clock nets above the leaves held to Metal4 and Metal5. The
-last made the trunk slew (0.212 ns) and the crossing balance (+0.118 ns)
-worse and was taken back. Main's flow is clock-sg13g2-2's with the first
-two changes, not yet routed as a whole.
+The lane skews and the whole-die skew were missed after seven attempts at
+the tree stage and two routed changes (runs/clock_network.rst): the spread
+lies between gates, whose groups of 4 to 48 registers and branch loads
+sizing alone does not equalize. The ECO's one weak driver was left by the
+placement step's slack margin (runs/weak_drivers_placement.rst).
 
-Closed by the release run:
-- SG13G2 setup at the slow corner, +0.044 ns (it was -0.096 ns on one
-  endpoint). The ECO stage now buffers the weak drivers of long wires on
-  failing paths (runs/weak_drivers.rst).
+Closed by release 1.0 and held in 1.1:
+- SG13G2 setup at the slow corner (+0.058 ns in release 1.1). The ECO
+  stage buffers the weak drivers of long wires on failing paths
+  (runs/weak_drivers.rst), and placement now buffers those near failing
+  (runs/weak_drivers_placement.rst).
 - One `make signoff` run that builds all three levels, ECO included, and
   their views, and runs the sign-off command and the own checks on each.
+  Release 1.1's ran once, in one invocation.
 
 Open (each with its figure in `signoff/pending`):
 - Clock skew within a lane at slow, against 25 ps and 0.100 ns: ASAP7
-  40.6 and 31.1 ps, SG13G2 0.291 and 0.269 ns.
-- SG13G2 register clock-pin slew at slow, 103 pins over the check's
-  0.150 ns on each corner's SPEF.
+  40.6 and 31.1 ps, SG13G2 0.261 and 0.273 ns.
+- SG13G2 register clock-pin slew at slow: 4 pins over the check's
+  0.150 ns, worst 0.152 ns, on each corner's SPEF.
+- SG13G2 whole-die skew (0.319 ns against 0.150 ns) and crossing balance
+  (+0.083 ns against 0.075 ns) miss the release 1.1 targets, though both
+  pass the checks' own limits.
+- One weak driver on SG13G2 reaches the ECO: the placement step leaves
+  drivers with over 0.5 ns of slack, and the new network's skew took
+  0.23 ns from that path.
 - The ECO stage's own setup repair can still stop on RSZ-0074 at a net
   whose stored global route misses pins. It then falls back to repair
   without buffering and to sizing alone, and the weak-driver buffers are
   placed before it runs.
-- ASAP7's figures that follow detailed routing vary between builds: the
-  clock tree stage removes nets in an order of memory addresses, which the
-  process environment moves, and the freed ids change the router's input
-  (runs/repeatability.rst). The fix changes a stage script of ASAP7, so it
-  waits for a release that rebuilds ASAP7; the table gives the spread seen.
+- ASAP7's figures that follow detailed routing can vary between builds:
+  the clock tree stage removes nets in an order of memory addresses, which
+  the process environment moves, and the freed ids change the router's
+  input (runs/repeatability.rst). The release 1.1 run gave release 1.0's
+  figures exactly. The fix changes a stage script of ASAP7, so it waits for
+  a release that rebuilds ASAP7; the table gives the spread seen.
 - The SG13G2 RTL proof has a time limit of the sign-off command's own that
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,214 and 57,086 at synthesis);
@@ -105,32 +106,32 @@ Open (each with its figure in `signoff/pending`):
 
 | target | wus_asap7 | wus_asap7_eco | wus_sg13g2 | source |
 |---|---|---|---|---|
-| run | release run, 749f180 | release run, 749f180 | release run, 749f180 | runs/release.rst |
-| verdict of the sign-off command, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff run |
+| run | release 1.1 run, ec8b2c0 (equal to release 1.0's, 749f180) | release 1.1 run, ec8b2c0 (equal to release 1.0's) | release 1.1 run, ec8b2c0 | runs/release_1_1.rst, runs/release.rst |
+| verdict of the sign-off command in `make signoff` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff run |
 | clk_core period | 1017.25 ps | 1017.25 ps | 5.42534 ns | SDC |
-| setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 (+5.2 on another machine) / +135.1 / +199.7 ps | +0.044 / +1.036 / +1.504 ns | signoff run |
+| setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 (+5.2 on another machine) / +135.1 / +199.7 ps | +0.058 / +1.212 / +1.695 ns | signoff run |
 | setup TNS, func, slow | 0 | 0 | 0 | same |
-| setup WNS, shift, slow | +3.62 ns | +3.53 ns | +10.83 ns | same |
-| hold WNS, worst corner | +5.8 ps at FF | +5.7 ps at FF (+5.0 on another machine) | +30.5 ps at fast | same |
+| setup WNS, shift, slow | +3.62 ns | +3.53 ns | +11.33 ns | same |
+| hold WNS, worst corner | +5.8 ps at FF | +5.7 ps at FF (+5.0 on another machine) | +36.1 ps at fast | same |
 | slew, capacitance, fanout | pass | pass | pass | same |
 | router violations, DRC, LVS | 0, 0 (16,416 stock-class markers; 16,444 on another machine), pass | 0, 0 (16,416), pass | 0, 0, pass | same |
 | antenna | no rules | no rules | pass | same |
-| static IR drop (at most 3% / 2%) | 0.50% | 0.50% | 0.054% | same |
-| power at the workload, typical | 16.31 mW | 15.82 mW | 78.83 mW (clock 22.1 mW) | same |
-| leakage at the workload, typical | 59.9 uW | 20.6 uW (20.8 on another machine) | 17.7 uW | same |
+| static IR drop (at most 3% / 2%) | 0.50% | 0.50% | 0.060% | same |
+| power at the workload, typical | 16.31 mW | 15.82 mW | 73.26 mW (clock 16.4 mW) | same |
+| leakage at the workload, typical | 59.9 uW | 20.6 uW (20.8 on another machine) | 17.3 uW | same |
 | cells changed by the ECO (resized, moved, rerouted nets) | | 28,182, 0, 0 | | signoff run, frozen check |
 | die, core (um), frozen | 307.80 x 51.30, 305.64 x 49.14 | same | 2862.08 x 715.52, 2842.08 x 695.52 | specification |
-| utilization of the core, final (57% to 68%) | 64.6% | 64.6% | 67.9% | check_floorplan |
+| utilization of the core, final (57% to 68%) | 64.6% | 64.6% | 67.4% | check_floorplan |
 | cells at synthesis (first plan estimate) | 57,214 (46,000) | 57,214 | 57,086 (30,000) | synthesis |
-| placed cells, final | 63,855 (63,863 and 63,870 in two rebuilds) | 63,855 | 75,198 | signoff run |
+| placed cells, final | 63,855 (63,863 and 63,870 in two rebuilds) | 63,855 | 74,783 | signoff run |
 | SLVT share (at most 25%), RVT share (at least 30% after the ECO) | 0.10%, 51.5% | 0.04%, 95.6% | one Vt | check_vt_mix |
-| clock insertion and skew, whole die, slow | 0.57 ns, 40.6 ps | 0.57 ns, 40.5 ps | 4.35 ns, 0.358 ns | signoff run |
-| port register skew, slow (limit) | 19.7 ps (50.9 ps) | 19.6 ps (50.9 ps) | 109.7 ps (300 ps) | same |
-| skew within a lane, slow (25 ps / 100 ps) | 40.6 ps, 31.1 ps | 40.5 ps, 31.0 ps | 0.291 ns, 0.269 ns | check_clocks |
-| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | pass | 103 pins over, worst 0.201 ns | same |
+| clock insertion and skew, whole die, slow | 0.57 ns, 40.6 ps | 0.57 ns, 40.5 ps | 1.94 ns, 0.319 ns | signoff run |
+| port register skew, slow (limit) | 19.7 ps (50.9 ps) | 19.6 ps (50.9 ps) | 159.4 ps (300 ps) | same |
+| skew within a lane, slow (25 ps / 100 ps) | 40.6 ps, 31.1 ps | 40.5 ps, 31.0 ps | 0.261 ns, 0.273 ns | check_clocks |
+| register clock-pin slew, slow (60 ps / 0.150 ns) | pass | pass | 4 pins over, worst 0.152 ns | same |
 | region mean against the port registers' mean (25 ps / 150 ps) | pass | pass | pass | same |
-| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -6.4 ps func, +6.9 ps shift | -6.5 ps func, +6.7 ps shift | -0.099 ns func, -0.096 ns shift | same |
-| hold buffers, final | 2,051 | 2,051 | 109 | final netlist |
+| clk_core to clk_axi difference at the crossing registers (25 ps / 100 ps), slow | -6.4 ps func, +6.9 ps shift | -6.5 ps func, +6.7 ps shift | +0.083 ns func, +0.083 ns shift | same |
+| hold buffers, final | 2,051 | 2,051 | 1 | final netlist |
 | symbol cycles, LTE-M (at most 384) | 384 | 384 | 384 | bench run workload |
 | decision cycles (at most symbol cycles + 128 = 512) | 429 | 429 | 429 | bench run workload |
 | bench items passing | 16 of 16 | 16 of 16 | 16 of 16 | signoff run |
