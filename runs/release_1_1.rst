@@ -20,10 +20,14 @@ Commands
    signoff run signoff/wus_asap7_eco.toml --release -j 4 --out build/signoff_release/wus_asap7_eco
    signoff run signoff/wus_sg13g2.toml --release -j 6 --out build/signoff_release/wus_sg13g2
 
-``make signoff`` ran once, in one invocation, on the committed tree, with
-nothing else running on the machine. Placement, clock trees and global
+``make signoff`` ran once, in one invocation, on the committed tree. Beside
+it ran only short read-only sessions: the two probes of the weak-driver
+section (run record Weak drivers buffered after SG13G2 placement), one
+thread each at the lowest priority, from about 09:15 to 09:25 on SG13G2's
+stage databases, and a first try of the clock cost script at about 10:50,
+which stopped because the sign-off report was not yet written. Placement, clock trees and global
 routing ran at four threads and detailed routing at eight. The two ASAP7
-release runs started at 10:43, once ``make signoff`` had ended its ASAP7
+release runs started at 10:42, once ``make signoff`` had ended its ASAP7
 levels, while the SG13G2 sign-off still ran its DRC deck. The SG13G2 release
 run started at 11:08, after ``make signoff`` had renewed
 ``runs/signoff.csv``. The clone's ``runs/signoff.csv`` is the only file that
@@ -103,9 +107,9 @@ Verdicts
      - SIGNOFF PASS, 28 passed (frozen and goals included)
      - SIGNOFF PASS, 28 passed
    * - ``signoff run --release``
-     - see the section Release bars
-     - see the section Release bars
-     - see the section Release bars
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - not finished at this commit (its DRC item was running)
    * - check_scan, check_reset, check_floorplan, check_views
      - pass
      - pass
@@ -134,12 +138,13 @@ databases are the same files as release 1.0's (the same MD5 for
 ``4_place.odb``, ``5_stitch.odb``, ``6_cts.odb``, ``7_groute.odb``,
 ``8_route.odb``, ``8_eco.odb`` and ``final.odb`` of wus_asap7, and
 ``9_leakage.odb`` and ``final.odb`` of wus_asap7_eco). The views are the
-same files apart from dates: the LEF, netlists, Liberty models and SDC
-compare equal, the SPEF files differ only in their ``*DATE`` line, and the
-GDS files have the same records apart from the library and structure
-dates (compared record by record). The sign-off command's figures of both
-ASAP7 levels equal release 1.0's, except the RTL simulation's run time,
-and the own checks printed the same verdict lines. This run therefore
+same files apart from dates, on both levels: the LEF, netlists, Liberty
+models and SDC compare equal, the SPEF files of all three corners differ
+only in their ``*DATE`` line, and the GDS files have the same records apart
+from the library and structure dates (compared record by record). The
+sign-off command's figures of both ASAP7 levels equal release 1.0's, except
+the RTL simulation's run time, and every own check of both levels printed
+the same PASS and FAIL lines as in release 1.0, apart from run times. This run therefore
 gave release 1.0's ASAP7 figures, not the spread that two other builds
 showed (run record Repeatability of the flow stages).
 
@@ -347,8 +352,24 @@ registers, and 1,577 ungated registers).
 Release bars
 ------------
 
-The release bars (``signoff run --release``) of each level are recorded
-below as they ended.
+The release bars (``signoff run --release``) compare each figure with
+``runs/signoff.csv`` as ``make signoff`` renewed it.
+
+.. list-table:: Release bars of the release 1.1 run
+   :header-rows: 1
+
+   * - Level
+     - Run (UTC)
+     - Verdict
+   * - wus_asap7
+     - 10:42 to 11:13 (DRC 1,517 s)
+     - SIGNOFF PASS, 28 passed (record included, 20 of 20 figures)
+   * - wus_asap7_eco
+     - 10:42 to 11:13 (DRC 1,600 s)
+     - SIGNOFF PASS, 29 passed (record, frozen and goals included)
+   * - wus_sg13g2
+     - started 11:08
+     - not finished at this commit (its DRC item was running)
 
 What was tried and dropped
 --------------------------
