@@ -583,7 +583,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - clock_network.rst
    * - release11-asap7
      - wus_asap7
-     - make signoff from an empty build folder at ec8b2c0 with --record, one invocation; every database and view equal to release-asap7's
+     - make signoff from an empty build folder at ec8b2c0 with --record, one invocation, then --release, SIGNOFF PASS in both; every database and view equal to release-asap7's
      - +12.3 ps (sign-off, SS)
      - 0
      - +5.8 ps FF
@@ -593,7 +593,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - release_1_1.rst
    * - release11-asap7-eco
      - wus_asap7_eco
-     - leakage ECO in the same make signoff; databases and views equal to release-asap7-eco's
+     - leakage ECO in the same make signoff, then --release, SIGNOFF PASS in both; databases and views equal to release-asap7-eco's
      - +5.5 ps (sign-off, SS)
      - 0
      - +5.7 ps FF
@@ -603,7 +603,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - release_1_1.rst
    * - release11-sg13g2
      - wus_sg13g2
-     - the same make signoff: new clock network, routed, ECO (one weak driver buffered), final, views, SIGNOFF PASS
+     - the same make signoff: new clock network, routed, ECO (one weak driver buffered), final, views, SIGNOFF PASS, then --release SIGNOFF PASS
      - +0.058 ns (sign-off, slow)
      - 0
      - +36.1 ps fast

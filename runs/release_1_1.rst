@@ -109,7 +109,7 @@ Verdicts
    * - ``signoff run --release``
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed
-     - not finished at this commit (its DRC item was running)
+     - SIGNOFF PASS, 29 passed
    * - check_scan, check_reset, check_floorplan, check_views
      - pass
      - pass
@@ -368,8 +368,13 @@ The release bars (``signoff run --release``) compare each figure with
      - 10:42 to 11:13 (DRC 1,600 s)
      - SIGNOFF PASS, 29 passed (record, frozen and goals included)
    * - wus_sg13g2
-     - started 11:08
-     - not finished at this commit (its DRC item was running)
+     - 11:08 to 11:35 (DRC 1,352 s)
+     - SIGNOFF PASS, 29 passed (record included, 20 of 20 figures)
+
+All three levels give SIGNOFF PASS in their release bars. The project's
+own clock check stays open on every level, as listed. SG13G2's DRC item took 1,352 s here against 6,674 s inside ``make
+signoff``, where its deck ran beside the ASAP7 levels' builds and checks.
+The cause of that difference was not examined.
 
 What was tried and dropped
 --------------------------

@@ -23,8 +23,9 @@ leaves ASAP7 as released in 1.0 (749f180). The release 1.1 run built every
 level from an empty build folder with one `make signoff` at that commit,
 which exited 0, and then ran the sign-off command's release bars on each
 level (runs/release_1_1.rst). The sign-off command gives SIGNOFF PASS on
-wus_asap7, wus_asap7_eco and wus_sg13g2 inside `make signoff`. The release
-bars' verdicts are in the run record. The run rebuilt both ASAP7 levels into
+wus_asap7, wus_asap7_eco and wus_sg13g2 inside `make signoff`, and again
+with `--release`, whose record check compares every figure with
+`runs/signoff.csv`. The run rebuilt both ASAP7 levels into
 the same databases and views as release 1.0, and every ASAP7 figure below
 equals release 1.0's. Every figure of the targets table comes from the
 release 1.1 run unless it names another.
@@ -107,7 +108,7 @@ Open (each with its figure in `signoff/pending`):
 | target | wus_asap7 | wus_asap7_eco | wus_sg13g2 | source |
 |---|---|---|---|---|
 | run | release 1.1 run, ec8b2c0 (equal to release 1.0's, 749f180) | release 1.1 run, ec8b2c0 (equal to release 1.0's) | release 1.1 run, ec8b2c0 | runs/release_1_1.rst, runs/release.rst |
-| verdict of the sign-off command in `make signoff` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff run |
+| verdict of the sign-off command, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff run |
 | clk_core period | 1017.25 ps | 1017.25 ps | 5.42534 ns | SDC |
 | setup WNS, func, slow / typical / fast | +12.3 / +139.5 / +201.2 ps | +5.5 (+5.2 on another machine) / +135.1 / +199.7 ps | +0.058 / +1.212 / +1.695 ns | signoff run |
 | setup TNS, func, slow | 0 | 0 | 0 | same |
