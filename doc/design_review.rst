@@ -228,8 +228,8 @@ by hand from the kit's slow tables and the fitted wire RC.
    * - K2
      - About 1,470 of clk_core's 1,550 ungated registers lie in the center,
        so center taps would need two more levels than the lane-end taps,
-       about 0.5 ns, and port registers at the scan ports and at the re_
-       and dec_ pins would sit about 0.5 ns apart.
+       about 0.5 ns, and port registers at the scan ports and at the ``re_``
+       and ``dec_`` pins would sit about 0.5 ns apart.
      - high
      - Each tap's tree has one fixed depth: up to eight branch buffers of
        up to six gates each, with every level sized to its median stage
@@ -309,7 +309,9 @@ clock gate models, and cases were worked by hand.
        hold.
      - run record Shift timing on ASAP7: the sign-off command's shift
        hold at every corner and the clock check's insertion rows on the
-       rebuilt database
+       rebuilt database; run record Release 1.2: shift hold +5.7 ps at
+       FF and 0 registers without a rising clock edge on both ASAP7
+       levels
    * - L3
      - With the fanout limit of 8, eight taps of eight branch drivers of
        four gates carry at most 256 of SG13G2's 341 gates, so bounded
@@ -333,7 +335,8 @@ clock gate models, and cases were worked by hand.
        utilization.
      - run record Weak drivers buffered after SG13G2 placement, section
        Margin of 0.7 ns: 757 buffers at placement, and no weak driver and
-       no round in the ECO of the SG13G2 build at 8f1196b
+       no round in the ECO of the SG13G2 build at 8f1196b and of the
+       release 1.2 run
    * - L5
      - Tree-stage estimates missed the routed skew by 7 ps on ASAP7 and up
        to 0.050 ns on SG13G2, and the routed per-gate delay moves a branch

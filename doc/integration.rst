@@ -19,39 +19,37 @@ interface specification gives in full.
    * - wus_asap7_eco
      - ASAP7
      - the ASAP7 deliverable, the leakage-recovery ECO of wus_asap7
-     - release 1.0 run, 749f180, repeated exactly by the release 1.1 run,
-       ec8b2c0
+     - release 1.2 run, b3b5329
      - SIGNOFF PASS, with the project's clock check open
    * - wus_asap7
      - ASAP7
      - the closed database under the ECO
-     - release 1.0 run, 749f180, repeated exactly by the release 1.1 run,
-       ec8b2c0
+     - release 1.2 run, b3b5329
      - SIGNOFF PASS, with the project's clock check open
    * - wus_sg13g2
      - IHP SG13G2
      - the SG13G2 deliverable
-     - release 1.1 run, ec8b2c0
+     - release 1.2 run, b3b5329
      - SIGNOFF PASS, with the project's clock check open
 
-These are release 1.1, which changed SG13G2's clock network alone. The
-sign-off command passes on every level, in the release 1.1 run's ``make
-signoff`` and with its release bars. The macros are
-still not signed off as a whole, because the project's own clock check
-misses the skew within a lane on every level, and the register clock-pin
-slew on SG13G2. The open items are listed at the end, each with its effect
-on integration.
+These are release 1.2. It times every ASAP7 register in shift, with
+``scan_en`` free (section Scan), and keeps the clock networks of release
+1.1. The sign-off command passes on every level, in the release 1.2 run's
+``make signoff`` and with its release bars. The macros are still not
+signed off as a whole, because the project's own clock check misses the
+skew within a lane on every level, and on SG13G2 also the trunk slew and
+the crossing balance by a few picoseconds. The open items are listed at
+the end, each with its effect on integration.
 
-Each measured figure below comes from a release run that built every level
-from an empty build folder. Figures of wus_sg13g2 come from the release 1.1
-run at release commit ec8b2c0 (run record Release 1.1). Figures of the ASAP7
-levels that name release 1.0's run (749f180, run record Release 1.0) hold
-for release 1.1 as well: the release 1.1 run rebuilt both ASAP7 levels into
-the same databases and views, and the sign-off command and the own checks
-gave the same figures. Sign-off figures are from the sign-off command's reports on the
-final databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are
-from the project's own checks on the same databases and their hand-off
-views. Each figure stands in one table only.
+Each measured figure below comes from the release 1.2 run, which built
+every level from an empty build folder at release commit b3b5329 (run
+record Release 1.2), unless it names another run. The LEF abstracts of
+all levels are the same files as in release 1.1, so the pin, supply and
+obstruction tables hold for both releases. Sign-off figures are from the
+sign-off command's reports on the final databases. Clock, scan, reset,
+floorplan, Vt and TopMetal2 figures are from the project's own checks on
+the same databases and their hand-off views. Each figure stands in one
+table only.
 
 Outline and orientation
 -----------------------
@@ -128,7 +126,7 @@ answers only OKAY or SLVERR.
 wus_asap7
 ~~~~~~~~~
 
-.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), release run, 749f180
+.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), release runs 1.0 to 1.2
    :header-rows: 1
 
    * - Group
@@ -220,7 +218,7 @@ wus_asap7
      - y 24.780 to 26.604
      - 0.024 x 0.084
 
-.. list-table:: Supply pins of wus_asap7, release run, 749f180
+.. list-table:: Supply pins of wus_asap7, release runs 1.0 to 1.2
    :header-rows: 1
 
    * - Net
@@ -242,7 +240,7 @@ wus_asap7
      - 5.400
      - x 4.980 to 303.580, y 1.071 to 50.229
 
-.. list-table:: Obstructions of wus_asap7, release run, 749f180
+.. list-table:: Obstructions of wus_asap7, release runs 1.0 to 1.2
    :header-rows: 1
 
    * - Layers
@@ -266,7 +264,7 @@ wus_asap7
 wus_sg13g2
 ~~~~~~~~~~
 
-.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release 1.1 run, ec8b2c0
+.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release runs 1.1 and 1.2
    :header-rows: 1
 
    * - Group
@@ -358,7 +356,7 @@ wus_sg13g2
      - y 349.860 to 365.820
      - 0.200 x 0.720
 
-.. list-table:: Supply pins of wus_sg13g2, release 1.1 run, ec8b2c0
+.. list-table:: Supply pins of wus_sg13g2, release runs 1.1 and 1.2
    :header-rows: 1
 
    * - Net
@@ -380,7 +378,7 @@ wus_sg13g2
      - 50.400
      - x 29.080 to 2804.680, y 11.120 to 703.710
 
-.. list-table:: Obstructions of wus_sg13g2, release 1.1 run, ec8b2c0
+.. list-table:: Obstructions of wus_sg13g2, release runs 1.1 and 1.2
    :header-rows: 1
 
    * - Layers
@@ -419,7 +417,7 @@ reach past the pins.
 On SG13G2 the pins are on TopMetal1, and TopMetal2 is left to the chip. Run
 your TopMetal2 straps across the macro and drop TopVia2 onto each TopMetal1
 strap that they cross. The macro holds no TopMetal2 shape (project check
-``check_top_metal2`` on the GDS of the release 1.1 run, ec8b2c0), so
+``check_top_metal2`` on the GDS of the release 1.2 run, b3b5329), so
 every TopMetal2 line over it is yours, and you must check the kit's rule
 TM2.bR on it. The rule keeps two TopMetal2 lines at least 5 um apart where
 either of them is wider than 5 um and they run side by side for more than
@@ -435,7 +433,7 @@ the part inside the macro, static, at the typical corner, with the power of
 the workload below and an ideal supply on each pin shape. The rest of the
 limit is left to the chip, at each strap.
 
-.. list-table:: Static IR drop per rail, sign-off command, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
+.. list-table:: Static IR drop per rail, sign-off command, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Level
@@ -461,8 +459,8 @@ limit is left to the chip, at each strap.
    * - wus_sg13g2
      - VSS
      - 2% of 1.20 V, 24.0 mV
-     - 0.05%, 0.65 mV
-     - 1.95%, 23.4 mV
+     - 0.05%, 0.66 mV
+     - 1.95%, 23.3 mV
    * - wus_asap7_eco
      - VDD
      - 3% of 0.70 V, 21.0 mV
@@ -535,7 +533,7 @@ pins of its flip-flops. Balance each clock pin in your tree as a sink with the
 mean insertion below, because the port budgets count from that mean. The
 spread is the range over all flip-flops of the clock.
 
-.. list-table:: Clock insertion delay, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
+.. list-table:: Clock insertion delay, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Level
@@ -547,75 +545,75 @@ spread is the range over all flip-flops of the clock.
    * - wus_asap7
      - clk_core
      - SS
-     - 567.1 ps
-     - 549.1 ps, 589.7 ps
-     - 40.6 ps
+     - 566.6 ps
+     - 549.1 ps, 589.8 ps
+     - 40.7 ps
    * - wus_asap7
      - clk_core
      - TT
-     - 415.7 ps
+     - 415.4 ps
      - not measured
      - not measured
    * - wus_asap7
      - clk_core
      - FF
-     - 329.6 ps
-     - 314.1 ps, 352.6 ps
-     - 38.5 ps
+     - 329.4 ps
+     - 312.2 ps, 353.1 ps
+     - 40.8 ps
    * - wus_asap7
      - clk_axi
      - SS
-     - 569.5 ps
-     - 561.2 ps, 594.8 ps
+     - 567.5 ps
+     - 558.8 ps, 592.4 ps
      - 33.6 ps
    * - wus_asap7
      - clk_axi
      - TT
-     - 417.2 ps
+     - 415.9 ps
      - not measured
      - not measured
    * - wus_asap7
      - clk_axi
      - FF
-     - 328.6 ps
-     - 320.3 ps, 352.4 ps
+     - 327.7 ps
+     - 319.1 ps, 351.2 ps
      - 32.1 ps
    * - wus_sg13g2
      - clk_core
      - slow
-     - 1.941 ns
-     - 1.781 ns, 2.100 ns
-     - 0.319 ns
+     - 1.956 ns
+     - 1.803 ns, 2.109 ns
+     - 0.306 ns
    * - wus_sg13g2
      - clk_core
      - typical
-     - 1.256 ns
+     - 1.268 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_core
      - fast
-     - 0.861 ns
-     - 0.797 ns, 0.956 ns
-     - 0.159 ns
+     - 0.869 ns
+     - 0.810 ns, 0.972 ns
+     - 0.162 ns
    * - wus_sg13g2
      - clk_axi
      - slow
-     - 1.870 ns
-     - 1.756 ns, 2.009 ns
-     - 0.253 ns
+     - 1.872 ns
+     - 1.750 ns, 2.005 ns
+     - 0.255 ns
    * - wus_sg13g2
      - clk_axi
      - typical
-     - 1.213 ns
+     - 1.214 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_axi
      - fast
-     - 0.830 ns
-     - 0.763 ns, 0.876 ns
-     - 0.113 ns
+     - 0.831 ns
+     - 0.761 ns, 0.872 ns
+     - 0.111 ns
 
 The mean is the sign-off command's, on its own extraction at each corner. The
 range and spread are those of the project's clock check (``make
@@ -629,7 +627,7 @@ below. Any skew that your tree leaves between the two pins adds to that
 difference. The Liberty models hold no path between the two clocks, so time
 that skew in your flat timing, with the netlist and SPEF of the macro.
 
-.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release runs, 749f180 (ASAP7) and ec8b2c0 (SG13G2)
+.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Level
@@ -639,23 +637,23 @@ that skew in your flat timing, with the netlist and SPEF of the macro.
      - Limit
    * - wus_asap7
      - SS
-     - -6.4 ps
-     - +6.9 ps
+     - -4.2 ps
+     - +8.9 ps
      - 25 ps
    * - wus_asap7
      - FF
-     - -12.8 ps
-     - +3.8 ps
+     - -11.4 ps
+     - +5.1 ps
      - 25 ps
    * - wus_sg13g2
      - slow
-     - +0.083 ns
-     - +0.083 ns
+     - +0.101 ns
+     - +0.101 ns
      - 0.100 ns
    * - wus_sg13g2
      - fast
-     - +0.027 ns
-     - +0.027 ns
+     - +0.033 ns
+     - +0.033 ns
      - 0.100 ns
 
 Resets
@@ -692,7 +690,7 @@ alone does to the other.
 In the first cycle after a domain reset ends, its ports accept transfers. The
 project's four-state reset check held both resets low for 4 clk_axi cycles on
 the final netlist of each level and found all control outputs known after
-release (release runs, 749f180 and ec8b2c0). With ``scan_mode`` high the synchronizers are bypassed, and
+release (release 1.2 run, b3b5329). With ``scan_mode`` high the synchronizers are bypassed, and
 each reset pin drives its domain directly.
 
 Port budgets
@@ -799,7 +797,7 @@ stitched by location, and no chain crosses between the clocks. In shift drive
 ``scan_en`` opens all clock gates, and ``scan_mode`` takes the resets straight
 from the pins. In functional mode tie both low.
 
-.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release runs, 749f180 and ec8b2c0
+.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Chains
@@ -834,33 +832,33 @@ valid, which keeps the correlator lanes busy in each cycle. The sign-off
 command computed its power at the typical corner from the run's activity,
 which came from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload, typical corner, sign-off command
+.. list-table:: Power at the workload, typical corner, sign-off command, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, release run, 749f180
-     - wus_sg13g2, release 1.1 run, ec8b2c0
-     - wus_asap7_eco, release run, 749f180
+     - wus_asap7
+     - wus_sg13g2
+     - wus_asap7_eco
    * - total
      - 16.31 mW
-     - 73.26 mW
+     - 73.43 mW
      - 15.82 mW
    * - internal, switching
      - 10.71 mW, 5.54 mW
-     - 52.21 mW, 21.04 mW
+     - 52.32 mW, 21.10 mW
      - 10.32 mW, 5.48 mW
    * - leakage
      - in the Vt mix and leakage table
      - 0.0173 mW
      - in the Vt mix and leakage table
    * - clock tree, flip-flops, logic
-     - 5.09 mW, 6.01 mW, 5.21 mW
-     - 16.36 mW, 41.17 mW, 15.74 mW
+     - 5.09 mW, 6.01 mW, 5.22 mW
+     - 16.36 mW, 41.14 mW, 15.93 mW
      - 5.02 mW, 5.71 mW, 5.09 mW
    * - workload length, energy
-     - 23.71 us, 386.8 nJ
-     - 126.50 us, 9.268 uJ
-     - 23.71 us, 375.1 nJ
+     - 23.71 us, 386.9 nJ
+     - 126.50 us, 9.290 uJ
+     - 23.71 us, 375.2 nJ
 
 The ECO level wus_asap7_eco
 ---------------------------
@@ -877,26 +875,26 @@ insertion that the sign-off command reads on it is within 0.2 ps of the
 wus_asap7 figures at every corner, and its crossing balance within 0.2 ps, so
 the clock tables of wus_asap7 serve it too.
 
-.. list-table:: Vt mix and leakage, before and after the ECO
+.. list-table:: Vt mix and leakage, before and after the ECO, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, release run, 749f180
-     - wus_asap7_eco, release run, 749f180
+     - wus_asap7
+     - wus_asap7_eco
    * - SLVT cells (at most 25%)
-     - 64, 0.10%
-     - 24, 0.04%
+     - 55, 0.09%
+     - 26, 0.04%
    * - LVT cells
-     - 30,922, 48.43%
-     - 2,795, 4.38%
+     - 30,926, 48.37%
+     - 2,883, 4.51%
    * - RVT cells (at least 30%)
-     - 32,869, 51.47%
-     - 61,036, 95.59%
+     - 32,949, 51.54%
+     - 61,021, 95.45%
    * - leakage at the workload, typical corner
-     - 59.8 uW
-     - 20.6 uW (-65.5%)
+     - 59.6 uW
+     - 20.8 uW (-65.1%)
 
-The cell counts are from the project check ``check_vt_mix``, over the 63,855
+The cell counts are from the project check ``check_vt_mix``, over the 63,930
 standard cells of wus_asap7 without tap, fill and decap cells. wus_asap7_eco
 has the same number of cells. The leakage is that of the sign-off command's
 power check, with the activity of the workload above.
@@ -1033,13 +1031,13 @@ values from the flat block and only the load tables of the clock-to-output
 delays interpolate, so the differences found stay well inside it (run record
 "Hand-off views and their test").
 
-.. list-table:: Views test and models
+.. list-table:: Views test and models, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Figure
-     - wus_asap7, release run, 749f180
-     - wus_sg13g2, release 1.1 run, ec8b2c0
-     - wus_asap7_eco, release run, 749f180
+     - wus_asap7
+     - wus_sg13g2
+     - wus_asap7_eco
    * - tolerance of the models against the flat boundary timing
      - 2 ps
      - 0.0125 ns
@@ -1049,76 +1047,113 @@ delays interpolate, so the differences found stay well inside it (run record
      - 0.006 ps
      - 0.0002 ps
    * - largest difference, clock to output, any corner
-     - 0.79 ps
-     - 1.13 ps
-     - 0.79 ps
+     - 0.84 ps
+     - 1.32 ps
+     - 0.84 ps
 
 The latest and earliest clock-to-output tables differ most at
 ``axi_bvalid``, by 0.33 ns on ASAP7 at SS and 2.90 ns on SG13G2 at slow,
 because that output changes latest through its domain's reset synchronizer
 and earliest from its own register. These two figures were read on the
 views of the fifth and fourth passes (run record "Hand-off views and their
-test"). The release runs' ASAP7 models are the same files, and the SG13G2
-models of release 1.0 and 1.1 were not read for them.
+test"), and not again on later views.
 
 Each model gives each clock pin the macro's clock insertion as a clock tree
 path: the earliest and the latest arrival at the clocked pins inside the
 macro, for a rising and a falling clock edge. Balance the macro's clock
-pins in your tree against these. They moved with the new clock network of
-release 1.1. The models of both ASAP7 levels did not change.
+pins in your tree against these. Release 1.2 keeps the clock networks of
+release 1.1, so they moved by up to 3.5 ps on ASAP7 and by up to
+0.027 ns on SG13G2.
 
-.. list-table:: Clock tree paths of the SG13G2 models, rising edge (falling in brackets), release 1.0 (749f180) and 1.1 (ec8b2c0)
+.. list-table:: Clock tree paths of the models, rising edge (falling in brackets), release 1.1 (ec8b2c0) and 1.2 (b3b5329)
    :header-rows: 1
 
-   * - Corner
+   * - Level and corner
      - Clock
-     - Earliest, 1.0
-     - Latest, 1.0
      - Earliest, 1.1
      - Latest, 1.1
-   * - slow
+     - Earliest, 1.2
+     - Latest, 1.2
+   * - wus_asap7, SS
      - clk_core
-     - 4.025 (3.457) ns
-     - 4.383 (4.045) ns
+     - 527.3 (572.1) ps
+     - 585.4 (672.5) ps
+     - 527.6 (568.6) ps
+     - 584.6 (672.5) ps
+   * - wus_asap7, SS
+     - clk_axi
+     - 545.9 (612.5) ps
+     - 594.7 (679.5) ps
+     - 543.5 (610.5) ps
+     - 592.3 (678.3) ps
+   * - wus_asap7, TT
+     - clk_core
+     - 387.2 (405.7) ps
+     - 434.5 (468.8) ps
+     - 384.4 (403.1) ps
+     - 435.0 (469.4) ps
+   * - wus_asap7, TT
+     - clk_axi
+     - 398.8 (424.5) ps
+     - 441.3 (475.1) ps
+     - 397.2 (423.0) ps
+     - 439.7 (473.5) ps
+   * - wus_asap7, FF
+     - clk_core
+     - 304.5 (313.3) ps
+     - 350.3 (363.5) ps
+     - 302.6 (311.4) ps
+     - 350.9 (364.2) ps
+   * - wus_asap7, FF
+     - clk_axi
+     - 313.4 (322.2) ps
+     - 352.9 (365.9) ps
+     - 312.2 (321.0) ps
+     - 351.7 (364.7) ps
+   * - wus_sg13g2, slow
+     - clk_core
      - 1.726 (1.680) ns
      - 2.044 (1.960) ns
-   * - slow
+     - 1.746 (1.700) ns
+     - 2.053 (1.987) ns
+   * - wus_sg13g2, slow
      - clk_axi
-     - 4.227 (3.547) ns
-     - 4.405 (3.938) ns
      - 1.699 (1.503) ns
      - 1.952 (1.858) ns
-   * - typical
+     - 1.693 (1.501) ns
+     - 1.948 (1.856) ns
+   * - wus_sg13g2, typical
      - clk_core
-     - 2.485 (2.193) ns
-     - 2.686 (2.525) ns
      - 1.124 (1.102) ns
      - 1.340 (1.295) ns
-   * - typical
+     - 1.140 (1.116) ns
+     - 1.359 (1.318) ns
+   * - wus_sg13g2, typical
      - clk_axi
-     - 2.606 (2.268) ns
-     - 2.730 (2.490) ns
      - 1.100 (0.957) ns
      - 1.258 (1.201) ns
-   * - fast
+     - 1.097 (0.954) ns
+     - 1.254 (1.203) ns
+   * - wus_sg13g2, fast
      - clk_core
-     - 1.618 (1.428) ns
-     - 1.766 (1.658) ns
      - 0.777 (0.762) ns
      - 0.936 (0.902) ns
-   * - fast
+     - 0.790 (0.770) ns
+     - 0.952 (0.925) ns
+   * - wus_sg13g2, fast
      - clk_axi
-     - 1.731 (1.513) ns
-     - 1.823 (1.652) ns
      - 0.742 (0.639) ns
      - 0.855 (0.816) ns
+     - 0.740 (0.637) ns
+     - 0.851 (0.818) ns
 
 The values are ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``wus_sg13g2_CORNER.lib`` in the views of each release run; the ``_min``
-models carry the same values. They differ from the register range of the
-insertion table (at slow, clk_core 1.781 to 2.100 ns), which the clock check
-reads at the flip-flops' clock pins. Which pins the model writer spans was
-not examined.
+``LEVEL_CORNER.lib`` in the views of each release run; the ``_min`` models
+carry the same values. The wus_asap7_eco models differ from those of
+wus_asap7 by at most 0.3 ps. The values differ from the register range
+of the insertion table (on SG13G2 at slow, clk_core 1.803 to 2.109 ns),
+which the clock check reads at the flip-flops' clock pins. Which pins the
+model writer spans was not examined.
 
 A model holds the boundary timing of the functional mode only, and no path
 between clk_core and clk_axi inside the macro. For shift mode and for the
@@ -1132,7 +1167,7 @@ and your flat timing must read its netlist and SPEF.
 Open items
 ----------
 
-.. list-table:: Open items of release 1.1
+.. list-table:: Open items of release 1.2
    :header-rows: 1
 
    * - Item
@@ -1141,44 +1176,45 @@ Open items
      - Effect on integration
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7
-     - lane 0 40.6 ps and lane 1 31.1 ps at SS, 32.5 ps and 31.1 ps at FF,
-       after three attempts
+     - lane 0 39.3 ps and lane 1 33.8 ps at SS, 32.6 ps and 32.8 ps at FF
      - None at the pins. Sign-off timing includes the skew and passes.
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7_eco
-     - lane 0 40.5 ps and lane 1 31.0 ps at SS, 32.4 ps and 31.0 ps at FF
+     - lane 0 39.2 ps and lane 1 33.7 ps at SS, 32.5 ps and 32.7 ps at FF
      - None at the pins. The ECO keeps the clock tree of wus_asap7, and
        sign-off timing includes the skew and passes.
-   * - clock skew within a lane against 0.100 ns, and clock-pin slew against
-       0.150 ns
+   * - clock skew within a lane against 0.100 ns at slow
      - wus_sg13g2
-     - lane 0 0.261 ns and lane 1 0.273 ns at slow, 0.095 ns and 0.120 ns at
-       fast, 4 flip-flop clock pins over 0.150 ns at slow, worst 0.152 ns,
-       on each corner's SPEF
-     - None at the pins. Sign-off timing includes both.
+     - lane 0 0.275 ns and lane 1 0.251 ns at slow (0.096 ns and 0.087 ns
+       at fast, within the limit), on each corner's SPEF
+     - None at the pins. Sign-off timing includes the skew.
+   * - trunk slew against the clock check's 0.150 ns
+     - wus_sg13g2
+     - 0.153 ns at slow at the input of the feed stage
+       ``clk_core_trunk_east``; no register clock pin over 0.150 ns
+     - None at the pins. Sign-off timing includes the slew, and the
+       sign-off command's slew check passes.
    * - whole-die skew against the release's 0.150 ns target
      - wus_sg13g2
-     - 0.319 ns at slow (sign-off command)
+     - 0.306 ns at slow (sign-off command)
      - None at the pins. Sign-off timing includes it.
    * - clk_core against clk_axi at the crossing registers, slow
      - wus_sg13g2
-     - +0.083 ns in func and shift, within the check's 0.100 ns and outside
-       the release's 0.075 ns target
+     - +0.101 ns in func and shift, over the check's 0.100 ns and the
+       release's 0.075 ns target
      - Any skew that your tree leaves between the two clock pins adds to
        this difference, so balance them closely.
-   * - detailed routing repeats exactly only on a quiet machine
-     - both
-     - run record Repeatability of the flow stages; the release 1.0 run
-       repeated the ASAP7 routing of the fifth pass exactly, and the release
-       1.1 run repeated release 1.0's ASAP7 databases exactly
-     - A rebuild of one commit can give another routed database, so take all
-       views of a level from one build.
+   * - port-register skew in shift
+     - wus_asap7, wus_asap7_eco
+     - 24.9 ps against 19.7 ps in release 1.1, because every register that
+       ``scan_en`` reaches now counts as a port register; 19.5 ps in func
+     - None. The shift budget of ``scan_en`` (40% of the shift period)
+       covers it.
    * - the sign-off command's RTL proof on SG13G2 can fail on a loaded
        machine, when a time limit of its own makes it read the RTL another
        way
      - wus_sg13g2
-     - passed in each sign-off run of the release runs, run record RTL
-       proof on SG13G2
+     - passed in the release 1.2 run, run record RTL proof on SG13G2
      - None on the views. A rerun that fails this way on the same files
        reflects no change of the design.
    * - cells above the first plan estimate
@@ -1186,16 +1222,18 @@ Open items
      - 57,214 and 57,086 at synthesis, against 46,000 and 30,000
      - None. The outline was fixed at RTL freeze from the real size.
 
-All figures in this table are from the release runs, 749f180 (ASAP7) and
-ec8b2c0 (SG13G2).
+All figures in this table are from the release 1.2 run, b3b5329. The
+flow at that commit repeats every database and view of every level
+exactly (run records Repeatability of the flow stages and Release 1.2),
+so a rebuild of the commit gives the same views.
 
-.. list-table:: What the sign-off did not cover, release runs, 749f180 and ec8b2c0
+.. list-table:: What the sign-off did not cover, release 1.2 run, b3b5329
    :header-rows: 1
 
    * - Item
      - Level
      - What to do in the chip
-   * - The DRC deck ran on 38 of the die's 186 windows, and 16,416 markers on
+   * - The DRC deck ran on 38 of the die's 186 windows, and 16,241 markers on
        each level in 13 rules that stock blocks break too were not judged.
      - wus_asap7 and wus_asap7_eco
      - Run the full deck on the chip with the macro's GDS.

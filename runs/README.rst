@@ -681,12 +681,40 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,326,900 um2 (67.5%)
      - weak_drivers_placement.rst
+   * - release12-asap7
+     - wus_asap7
+     - make signoff from an empty build folder at b3b5329 with --record, one invocation, then --release, SIGNOFF PASS in both; every database and view equal to build8f-asap7-a's
+     - +8.9 ps (sign-off, SS)
+     - 0
+     - +5.7 ps FF, func and shift
+     - 0
+     - 0 router, 0 deck (16,241 stock markers)
+     - 9,669 um2 (64.4%)
+     - release_1_2.rst
+   * - release12-asap7-eco
+     - wus_asap7_eco
+     - leakage ECO in the same make signoff, then --release, SIGNOFF PASS in both; databases and views equal to build8f-asap7-eco-a's
+     - +5.9 ps (sign-off, SS)
+     - 0
+     - +5.4 ps FF, func and shift
+     - 0
+     - 0 router, 0 deck (16,241 stock markers)
+     - 9,669 um2 (64.4%)
+     - release_1_2.rst
+   * - release12-sg13g2
+     - wus_sg13g2
+     - the same make signoff, no ECO round, SIGNOFF PASS, then --release SIGNOFF PASS; every database and view equal to build8f-sg13g2's
+     - +0.091 ns (sign-off, slow)
+     - 0
+     - +24.2 ps fast
+     - 0 (1 congested cell after repair at global route)
+     - 0 router, 0 deck
+     - 1,326,876 um2 (67.5%)
+     - release_1_2.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares each run with. It is written by ``signoff run --record``, last in the release 1.1 run
-(release11-asap7, release11-asap7-eco and release11-sg13g2). That run left
-the ASAP7 rows as release 1.0's run wrote them, since their figures did not
-change.
+compares each run with. It is written by ``signoff run --record``, last in the release 1.2 run
+(release12-asap7, release12-asap7-eco and release12-sg13g2).
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.
