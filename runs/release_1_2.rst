@@ -525,11 +525,44 @@ clock nets keep the 38 repair buffers of the tree stage's wire repair, and
 SG13G2's none.
 
 On SG13G2 the trunk's insertion rose by 15 ps and its wire by 29 um,
-with the same cells. The feed stage ``clk_core_trunk_east`` now sees the
-trunk's slowest input slew (0.153 ns). The placement differs by the 181
-more buffers of the weak-driver margin, which moved other cells, and the
-trunk's routes and loads follow from that. Which wire of the trunk
-changed was not read.
+with the same cells. ``runs/probes/trunk_stage.tcl`` read the stage whose
+end is the trunk's worst pin on each release's final database and slow
+SPEF::
+
+   KIT=sg13g2 LEVEL=wus_sg13g2 OUT=build/wus_sg13g2 THREADS=1 \
+     openroad -no_init -no_splash -exit runs/probes/trunk_stage.tcl
+
+It is the feed stage from ``clk_core_trunk_middle`` (cell at x 720 um) to
+``clk_core_trunk_east`` and ``clk_core_trunk_west`` at the die's centre
+(x 1,419 and 1,428 um), about 700 um of double-width wire on one
+sg13g2_buf_16:
+
+.. list-table:: Feed stage ``clk_core_trunk_middle_clock``, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - wire capacitance
+     - 0.1732 pF
+     - 0.1740 pF
+   * - slew at the driver's output
+     - 0.0924 ns
+     - 0.0926 ns
+   * - slew at ``clk_core_trunk_east/A`` / ``clk_core_trunk_west/A``
+     - 0.1499 / 0.1489 ns
+     - 0.1534 / 0.1524 ns
+   * - arrival at the driver's output / at ``clk_core_trunk_east/A``
+     - 0.3743 / 0.4348 ns
+     - 0.3786 / 0.4414 ns
+
+Both ends of the stage were already at the check's bound in release 1.1,
+and both are over it now. The stage's delay rose by 2.3 ps and the
+stages before it by 4.3 ps, with the wire's capacitance up by 0.5%. A
+stage this long has no margin against a small change of route, so the
+fix is a shorter feed stage, for example one more feed buffer, judged on
+its routed slew and on the insertion that it adds. The route's layers
+and vias were not read.
 
 ASAP7 hold buffers by mode and cause
 ------------------------------------
@@ -669,7 +702,6 @@ Open after the release
 Not checked
 -----------
 
-The differing GDS bytes were not mapped to their records. The trunk
-routes of SG13G2 were not read, so the cause of its 0.003 ns of extra
-trunk slew is not known. The skew figures at the typical corner were not
+The differing GDS bytes were not mapped to their records. The layers and
+vias of SG13G2's feed stage were not read. The skew figures at the typical corner were not
 measured, because the clock check reads the slow and fast corners only.
