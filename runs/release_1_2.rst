@@ -558,11 +558,17 @@ sg13g2_buf_16:
 
 Both ends of the stage were already at the check's bound in release 1.1,
 and both are over it now. The stage's delay rose by 2.3 ps and the
-stages before it by 4.3 ps, with the wire's capacitance up by 0.5%. A
-stage this long has no margin against a small change of route, so the
-fix is a shorter feed stage, for example one more feed buffer, judged on
-its routed slew and on the insertion that it adds. The route's layers
-and vias were not read.
+stages before it by 4.3 ps, with the wire's capacitance up by 0.5%. The
+trunk stage sizes its stages from the fitted Metal5 RC, and its log reads
+``Longest trunk stage 760 um for 0.100 ns of slew``, so the 700 um stage
+got no repeater. The trunk stage's own report read 0.122 ns at the
+stage's loads on global-route estimates, and the sign-off extraction
+0.153 ns: the model is about 50% optimistic for this stage. A stage this
+long has no margin against a small change of route. The fix is to size
+the trunk's stages from the routed slew, which gives the feed a repeater,
+and to judge it on the insertion that it adds. It changes the trunk's
+upper levels, which release 1.2 keeps as released. The route's layers and
+vias were not read.
 
 ASAP7 hold buffers by mode and cause
 ------------------------------------
