@@ -35,8 +35,8 @@ both kits' clock networks:
   1.1 left about 9,700 gated registers without a clock in shift.
 - The clock tree stage takes nets in name order, so the build no longer
   depends on memory addresses. Both ASAP7 levels were built twice at
-  8f1196b, in different process environments, and the release run gave identical
-  databases and views on every level, SG13G2 included
+  8f1196b, in different process environments, and the release run gave
+  identical databases and views on every level, SG13G2 included
   (runs/repeatability.rst).
 - SG13G2's placement buffers weak drivers up to 0.7 ns of slack, so no
   weak driver reaches the ECO (runs/weak_drivers_placement.rst).
@@ -70,7 +70,9 @@ SG13G2 also the trunk slew (0.153 ns) and the crossing balance
 
 The port-register skew of ASAP7 rose in shift only, where every register
 that scan_en reaches now counts as a port register. Its hold buffers rose
-with the shift repair. runs/release_1_2.rst gives every figure of the
+by 76, of which 3 lie on scan_en paths. What caused the rest, the shift
+repair or the routing that changed with it, was not traced.
+runs/release_1_2.rst gives every figure of the
 release's targets at both corners, and the clock networks' cost by level.
 
 New clock networks for both kits were built and judged at the tree stage
