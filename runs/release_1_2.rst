@@ -558,17 +558,27 @@ sg13g2_buf_16:
 
 Both ends of the stage were already at the check's bound in release 1.1,
 and both are over it now. The stage's delay rose by 2.3 ps and the
-stages before it by 4.3 ps, with the wire's capacitance up by 0.5%. The
-trunk stage sizes its stages from the fitted Metal5 RC, and its log reads
-``Longest trunk stage 760 um for 0.100 ns of slew``, so the 700 um stage
-got no repeater. The trunk stage's own report read 0.122 ns at the
-stage's loads on global-route estimates, and the sign-off extraction
-0.153 ns: the model is about 50% optimistic for this stage. A stage this
-long has no margin against a small change of route. The fix is to size
-the trunk's stages from the routed slew, which gives the feed a repeater,
-and to judge it on the insertion that it adds. It changes the trunk's
-upper levels, which release 1.2 keeps as released. The route's layers and
-vias were not read.
+stages before it by 4.3 ps, with the wire's capacitance up by 0.5%.
+
+The trunk stage sizes its stages for double-width Metal5 from the fitted
+RC, and its log reads ``Longest trunk stage 760 um for 0.100 ns of
+slew``, so the 700 um stage got no repeater. The final DEF shows where
+the stage really runs::
+
+   - clk_core_trunk_middle_clock ( clk_core_trunk_east A ) ( clk_core_trunk_west A ) ( clk_core_trunk_middle X ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+     ...
+     NEW Metal3 ( 721440 345240 ) ( 1428960 * )
+
+The whole run lies on Metal3, where the rule ``clock_trunk`` keeps the
+default width of 0.2 um, since it doubles only Metal4 and Metal5. The
+slow SPEF gives that run 311.4 ohm, which is single-width Metal3's
+0.441 ohm/um over 707 um, against the 154 ohm that the stage model
+assumes, and the whole net 475 ohm with its vias. The trunk stage's own
+report read 0.122 ns at the stage's loads on global-route estimates,
+which also take the wire as routed there. The fix is to keep the trunk
+on the layers for which its stages are sized (Metal4 and Metal5 at double
+width), or to size them for the layer they get. It changes the trunk's
+upper levels, which release 1.2 keeps as released, so it was not made.
 
 ASAP7 hold buffers by mode and cause
 ------------------------------------
@@ -708,6 +718,6 @@ Open after the release
 Not checked
 -----------
 
-The differing GDS bytes were not mapped to their records. The layers and
-vias of SG13G2's feed stage were not read. The skew figures at the typical corner were not
+The differing GDS bytes were not mapped to their records. The layers of
+SG13G2's other trunk stages were not read. The skew figures at the typical corner were not
 measured, because the clock check reads the slow and fast corners only.

@@ -105,8 +105,9 @@ fails):
 - SG13G2 trunk slew 0.153 ns and crossing balance +0.101 ns, over the
   check's 0.150 and 0.100 ns. Both moved with the placement buffers of the
   0.7 ns margin (0.150 and +0.083 ns in release 1.1). The slew is at both
-  ends of the 700 um feed stage to the die's centre, which needs to be
-  shorter (runs/release_1_2.rst).
+  ends of the 700 um feed stage to the die's centre, which the router put
+  on single-width Metal3 where the stage was sized for double-width Metal5
+  (runs/release_1_2.rst).
 - SG13G2 whole-die skew (0.306 ns against 0.150 ns) and crossing balance
   (against 0.075 ns) miss the release targets. ASAP7's whole-die skew is
   0.3 ps over release 1.1's on the sign-off command's figure.
