@@ -574,8 +574,8 @@ default width of 0.2 um, since it doubles only Metal4 and Metal5. The
 slow SPEF gives that run 311.4 ohm, which is single-width Metal3's
 0.441 ohm/um over 707 um, against the 154 ohm that the stage model
 assumes, and the whole net 475 ohm with its vias. The trunk stage's own
-report read 0.122 ns at the stage's loads on global-route estimates,
-which also take the wire as routed there. The fix is to keep the trunk
+report read 0.122 ns at the stage's loads on its estimates, and which
+layer those estimates took was not read. The fix is to keep the trunk
 on the layers for which its stages are sized (Metal4 and Metal5 at double
 width), or to size them for the layer they get. It changes the trunk's
 upper levels, which release 1.2 keeps as released, so it was not made.
