@@ -31,7 +31,7 @@ no other build, probe or sign-off run beside it. While it ran, only files
 were read: the stage databases' checksums and the finished levels'
 reports and logs. Placement, clock trees and global routing ran at four
 threads and detailed routing at eight. The release bars started once
-``make signoff`` had ended and renewed ``runs/signoff.csv``. The clone's
+``make signoff`` had ended, after it had renewed ``runs/signoff.csv``. The clone's
 ``runs/signoff.csv`` is the only file that the run changed, and it is
 committed as the run wrote it.
 
@@ -407,8 +407,8 @@ release's run (run record Release 1.1).
 ASAP7's whole-die skew rose by 0.3 ps on the sign-off command's figure
 and 0.1 ps on the clock check's, and its lane 1 skew by 2.7 ps, with the
 same clock tree cells (cost table below). The tree's wire on clk_core is
-25 um shorter, since the routing changed around the hold buffers of the
-shift repair and the ECO. Which clock nets changed was not read. The port
+25 um shorter. The routing around it changed with the hold buffers of
+the shift repair and the ECO, and which clock nets changed was not read. The port
 skew rose only in shift. There, scan_en is now a timed input, and the
 sign-off command takes every register that it reaches as a port register
 (10,713 on clk_core and 753 on clk_axi, against 75 and 100 in func). Its
