@@ -4,6 +4,7 @@
     "rtl/asap7/wus_sync.sv",
     "rtl/asap7/wus_reset_sync.sv",
     "rtl/asap7/wus_clock_gate.sv",
+    "rtl/asap7/wus_revision.sv",
     "rtl/wus_sincos.sv",
     "rtl/wus_refgen.sv",
     "rtl/wus_rotator.sv",

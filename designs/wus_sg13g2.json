@@ -4,6 +4,7 @@
     "rtl/sg13g2/wus_sync.sv",
     "rtl/sg13g2/wus_reset_sync.sv",
     "rtl/sg13g2/wus_clock_gate.sv",
+    "rtl/sg13g2/wus_revision.sv",
     "rtl/wus_sincos.sv",
     "rtl/wus_refgen.sv",
     "rtl/wus_rotator.sv",

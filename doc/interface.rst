@@ -229,7 +229,8 @@ core.
    * - 0x000
      - ID
      - RO
-     - block identifier
+     - [7:0] METAL_REVISION, [15:8] BASE_REVISION, [31:16] block code
+       0x5755
      - 0x5755_0100
    * - 0x004
      - CAPABILITY
@@ -306,6 +307,12 @@ core.
 ``DECISION``, ``BEST_ENERGY`` and ``NOISE`` change together, no later than the
 ``IRQ_STATUS.DECISION`` bit of the same decision is set. ``STATUS.BUSY`` rises
 within four clk_core cycles of the START write's acceptance.
+
+``ID.BASE_REVISION`` changes only with a new set of base layers.
+``ID.METAL_REVISION`` is 0x00 in a base release and is raised by a change
+made in the metal layers alone. Each of its bits comes from a tie cell of its
+own, with a tie cell of the other value beside it, so such a change sets the
+field by moving at most eight connections.
 
 Resets
 ------

@@ -63,7 +63,9 @@ module wus_regs #(
   localparam logic [9:0] BEST_ENERGY = 10'h009;
   localparam logic [9:0] NOISE       = 10'h00A;
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_0100;
+  // identification: block code, base revision and metal revision
+  localparam logic [15:0] BLOCK_CODE    = 16'h5755;
+  localparam logic [7:0]  BASE_REVISION = 8'h01;
 
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -82,6 +84,12 @@ module wus_regs #(
   logic        write_mapped;
   logic        read_mapped;
   logic [31:0] read_value;
+  logic [7:0]  metal_revision;
+
+  // Read the metal revision from its tie cells
+  wus_revision u_revision (
+    .metal_revision (metal_revision)
+  );
 
   // Decode the write
   assign write_config     = write_request && write_address == CONFIG;
@@ -242,7 +250,7 @@ module wus_regs #(
   always_comb begin
     read_value = 32'd0;
     case (read_address)
-      ID:          read_value = ID_VALUE;
+      ID:          read_value = {BLOCK_CODE, BASE_REVISION, metal_revision};
       CAPABILITY:  read_value = {16'd0, 8'(SLOTS), 8'(LANES)};
       STATUS:      read_value = {29'd0, status_aligned, !core_rst_n, status_busy};
       CONFIG:      read_value = {7'd0, cfg_cell_id, 4'd0, cfg_duration, 7'd0, cfg_mode};
