@@ -304,6 +304,9 @@ Architecture
    * - wus_clock_gate, wus_reset_sync, wus_sync
      - many
      - wrappers for the kit's clock gate and flip-flops
+   * - wus_revision
+     - 1, in wus_regs
+     - wrapper for the tie cells of ``ID.METAL_REVISION``
 
 A lane processes one hypothesis slot over all N REs of the symbol before it
 moves to the next slot, so every lane reads the same RE in the same cycle.
@@ -977,6 +980,36 @@ middle empty and packed its corners.
 The outline was fixed at RTL freeze, from the first synthesis with scan
 flip-flops at 58% utilization.
 
+Spare cells stand in clusters on a regular grid over the core, placed after
+global placement on fixed sites, so that a fix in metal alone finds gates
+within a short wire of any point. Every gate input is tied to its cluster's
+own tie cells and every output is open. Spare flip-flops are clocked from
+free-running leaves of the tree and have their data tied. Spare gates and
+ties are kept from repair, stay out of the scan chains and are not swapped by
+the leakage-recovery ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Cluster
+     - Farthest core point
+   * - wus_asap7
+     - 13 x 2
+     - 4 flip-flops, 4 NAND2, 4 NOR2, 4 inverters, 2 AOI22, 2 OAI21,
+       2 XOR2, 2 selects (AO22 and an inverter), 2 buffers, a tie pair; LVT
+     - 25 um
+   * - wus_sg13g2
+     - 10 x 3
+     - 2 flip-flops, 4 NAND2, 4 NOR2, 4 inverters, 2 AOI22 (with an
+       inverter, a select), 2 OAI21, 2 XOR2, 2 buffers, a tie pair
+     - 260 um
+
+In a lane the spare flip-flops hang on clk_core. In the center half of each
+cluster's flip-flops hang on clk_core and half on clk_axi, because a fix
+that holds a clk_core event for the register file needs both.
+
 .. list-table::
    :header-rows: 1
 
@@ -1043,3 +1076,11 @@ Changes after freeze:
        ``u_axi_slave.read_address[1]`` in the center to the lane 0
        combiner's ``read_energy[31]``, through the 16:1 energy read, in one
        clk_core period.
+   * - be0b19b
+     - ``ID`` takes its bits 7:0 (``METAL_REVISION``, 0x00) from eight tie
+       cells in the kit wrapper ``wus_revision``, each with a tie cell of the
+       other value beside it, and bits 15:8 (``BASE_REVISION``) read 0x01.
+       The register still reads 0x5755_0100.
+     - The hand-off review found that the block had no way to mark a
+       metal revision: synthesis folded the constant into the read logic,
+       so a change in metal alone could not be told apart.

@@ -86,3 +86,24 @@ set hold_margin 6
 # extraction, as at sign-off
 set extraction_rules $platform/rcx_patterns.rules
 set cut_resistance {V0 0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# spare cells: kind, cell, count and the tie of the inputs. LVT, for the
+# speed of a fix without drawing on the SLVT cap.
+set spare_cells {
+  flop            DFFHQNx1_ASAP7_75t_L 4 low
+  nand2           NAND2x1_ASAP7_75t_L  4 low
+  nor2            NOR2x1_ASAP7_75t_L   4 high
+  inverter        INVx1_ASAP7_75t_L    4 low
+  aoi22           AOI22x1_ASAP7_75t_L  2 low
+  oai21           OAI21x1_ASAP7_75t_L  2 high
+  xor2            XOR2x1_ASAP7_75t_L   2 low
+  select          AO22x1_ASAP7_75t_L   2 low
+  select_inverter INVx1_ASAP7_75t_L    2 low
+  buffer          BUFx4_ASAP7_75t_L    2 low
+}
+set spare_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set spare_clock_pin CLK
+set spare_high_pins {}
+set spare_grid {13 2}
+set spare_width 3.3
+set spare_bound 25

@@ -187,6 +187,11 @@ foreach clock {clk_core clk_axi} {
   # would change the routers' input from one process to the next.
   foreach name [lsort -unique [lmap old_net $old_nets {$old_net getName}]] {
     set old_net [$block findNet $name]
+
+    # Skip a net already removed as the input of an earlier one
+    if {$old_net eq "NULL"} {
+      continue
+    }
     while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
       set found [single_input_driver $old_net]
       if {![llength $found]} {

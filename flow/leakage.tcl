@@ -109,6 +109,7 @@ proc next_flavour {name} {
 proc vt_mix {block leakage_table} {
   set mix [dict create R {0 0.0} L {0 0.0} SL {0 0.0}]
   set leakage 0.0
+  set spare_leakage 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -122,10 +123,14 @@ proc vt_mix {block leakage_table} {
     set cell_area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     dict set mix $flavour [list [incr count] [expr {$area + $cell_area}]]
     if {[dict exists $leakage_table $name]} {
-      set leakage [expr {$leakage + [lindex [dict get $leakage_table $name] 0]}]
+      set cell_leakage [lindex [dict get $leakage_table $name] 0]
+      set leakage [expr {$leakage + $cell_leakage}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare_leakage [expr {$spare_leakage + $cell_leakage}]
+      }
     }
   }
-  return [list $mix $leakage]
+  return [list $mix [list $leakage $spare_leakage]]
 }
 
 proc mix_lines {title mix leakage} {
@@ -141,7 +146,9 @@ proc mix_lines {title mix leakage} {
     lappend lines [format "  %-2s cells %6d (%5.2f%%)  area %9.2f um2 (%5.2f%%)" $flavour $count \
       [expr {100.0 * $count / $total_count}] $area [expr {100.0 * $area / $total_area}]]
   }
-  lappend lines [format "  leakage at TT from Liberty, state average %.2f uW" [expr {$leakage / 1e6}]]
+  lassign $leakage total spares
+  lappend lines [format "  leakage at TT from Liberty, state average %.2f uW, of which spare cells %.3f uW (%.2f%%)" \
+    [expr {$total / 1e6}] [expr {$spares / 1e6}] [expr {100.0 * $spares / $total}]]
   return [join $lines "\n"]
 }
 
@@ -243,13 +250,20 @@ set setup_floor [expr {[dict get $floors func setup] * 1e12}]
 set hold_floor [expr {min([dict get $floors func hold_slow], [dict get $floors func hold_fast], [dict get $floors shift hold_slow], [dict get $floors shift hold_fast]) * 1e12}]
 
 # Find the cells that can move up a flavour. Clock tree cells stay as they
-# are, so that the tree's arrivals and skew do not change. A pair whose
-# shapes differ outside the implant layers is not swapped.
+# are, so that the tree's arrivals and skew do not change. Spare cells stay
+# LVT for the speed of a later fix: with no timed path they would rank
+# first. A pair whose shapes differ outside the implant layers is not
+# swapped.
 set candidates {}
 set clock_cells 0
+set spare_cells 0
 set unmatched {}
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    continue
+  }
   set master [$inst getMaster]
   set target_name [next_flavour [$master getName]]
   if {$target_name eq "" || ![dict exists $delay_table [$master getName]] || ![dict exists $delay_table $target_name]} {
@@ -278,7 +292,7 @@ foreach cell [get_cells *] {
   }
 }
 set pairs_checked [array size same_shapes]
-lappend summaries "Cells that can move up a flavour: [llength $candidates], leaving out $clock_cells clock tree cells"
+lappend summaries "Cells that can move up a flavour: [llength $candidates], leaving out $clock_cells clock tree cells and $spare_cells spare cells"
 lappend summaries "Master pairs compared: $pairs_checked, differing in size, pins or obstructions: [llength $unmatched] [join $unmatched {, }]"
 puts [join [lrange $summaries end-1 end] "\n"]
 

@@ -30,6 +30,9 @@ set_dont_use $resizer_dont_use
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -density $place_density -pad_left 1 -pad_right 1
 
+# Add the spare cells, and keep the metal revision ties
+source flow/spares.tcl
+
 # Split each tie net into ties of at most 16 loads, each placed at the
 # middle of its loads. On SG13G2 one tie cell held the reset pins of every
 # flip-flop without a reset, and repair_tie_fanout gives each load a tie of
@@ -39,7 +42,7 @@ proc split_tie_nets {block cell pin max_loads} {
   set master [[ord::get_db] findMaster $cell]
   set added 0
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} {
+    if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm $pin] getNet]
@@ -125,6 +128,13 @@ foreach round {placed legalized} {
   repair_timing -setup -repair_tns 10
   remove_buffer_chains $block
   legalize $block
+}
+
+# Fix the spare cells where legalization left them
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 mirror_cells $block
 check_placement -verbose

@@ -143,14 +143,20 @@ if {[$tech findLayer TopMetal2] ne "NULL"} {
   report_check top_metal_2 [expr {$shapes == 0}] "$shapes shapes on TopMetal2"
 }
 
-# Require scan flip-flops everywhere but in the reset synchronizers
+# Require scan flip-flops everywhere but in the reset synchronizers and the
+# spare cells, whose data is tied
 set flops 0
+set spare_flops 0
 set plain {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master_name [[$inst getMaster] getName]
   incr flops
   if {[$inst findITerm $scan_enable_pin] ne "NULL"} {
+    continue
+  }
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set synchronizer 0
@@ -164,7 +170,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 report_check scan [expr {$flops > 0 && ![llength $plain]}] \
-  "[llength $plain] of $flops flip-flops without scan outside the reset synchronizers [join [lrange $plain 0 4] {; }]"
+  "[llength $plain] of $flops flip-flops without scan outside the reset synchronizers and the $spare_flops spare flip-flops [join [lrange $plain 0 4] {; }]"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed on $database"
