@@ -17,7 +17,7 @@ PYTHON ?= python3
 export LEVEL KIT OUT THREADS
 export TMPDIR = /tmp
 
-.PHONY: fit-rc synth size-table scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only check-grid check-grid-only groute signoff FORCE
+.PHONY: fit-rc synth size-table scan floorplan pdn place place-all check-floorplan check-floorplan-only ci picture picture-routed cts check-clocks check-clocks-only check-grid check-grid-only check-spares check-spares-only groute signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -78,6 +78,12 @@ check-floorplan: $(OUT)/4_place.odb check-floorplan-only
 
 check-floorplan-only:
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# spare cell clusters, their clocks and the metal revision ties
+check-spares: $(OUT)/4_place.odb check-spares-only
+
+check-spares-only:
+	$(OPENROAD) scripts/check_spares.tcl
 
 # supply connectivity and static drop on the globally routed database
 check-grid: $(OUT)/7_groute.odb check-grid-only
@@ -152,7 +158,7 @@ $(OUT)/3_pdn.odb: $(OUT)/pdn.digest
 # placement, followed on SG13G2 by the repair of weak drivers on long wires
 PLACE_STEP = $(wildcard flow/$(KIT)_place.tcl)
 
-$(OUT)/place.digest: $(OUT)/3_pdn.odb flow/place.tcl $(PLACE_STEP) $(SDC) $(STAGE_TOOLS) FORCE
+$(OUT)/place.digest: $(OUT)/3_pdn.odb flow/place.tcl flow/spares.tcl $(PLACE_STEP) $(SDC) $(STAGE_TOOLS) FORCE
 	$(digest)
 
 $(OUT)/4_place.odb: $(OUT)/place.digest

@@ -63,6 +63,7 @@ check() {
   own $level check_scan LEVEL=$base NETLIST=$out/views/$level.v CHAINS=build/$base/5_stitch.chains WORK=$out/check_scan scripts/check_scan
   own $level check_reset LEVEL=$base NETLIST=$out/views/$level.v WORK=$out/check_reset scripts/check_reset
   own $level check_floorplan LEVEL=$base DATABASE=$out/final.odb make --no-print-directory check-floorplan-only
+  own $level check_spares LEVEL=$base DATABASE=$out/final.odb make --no-print-directory check-spares-only
   own $level check_clocks LEVEL=$base DATABASE=$out/final.odb VIEWS=$out/views VIEW_LEVEL=$level make --no-print-directory check-clocks-only
   own $level check_views make --no-print-directory check-views-only
   case $level in
