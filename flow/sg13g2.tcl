@@ -79,9 +79,11 @@ set hold_margin 0.03
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cut_resistance {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
 
-# spare cells: kind, cell, count and the tie of the inputs. Two flip-flops
-# and no select, because a flip-flop takes 49 um2 and the core has about
-# half a point of utilization left; a22oi with an inverter makes a select.
+# spare cells: kind, cell, count and the tie of the inputs. Two flip-flops,
+# no select and buffers of the second size, because a flip-flop takes
+# 49 um2 and the core has about half a point of utilization left; a22oi
+# with an inverter makes a select. With sg13g2_buf_4 the first build's
+# final database read 68.04%.
 set spare_cells {
   flop     sg13g2_dfrbpq_1 2 low
   nand2    sg13g2_nand2_1  4 low
@@ -90,7 +92,7 @@ set spare_cells {
   aoi22    sg13g2_a22oi_1  2 low
   oai21    sg13g2_o21ai_1  2 high
   xor2     sg13g2_xor2_1   2 low
-  buffer   sg13g2_buf_4    2 low
+  buffer   sg13g2_buf_2    2 low
 }
 set spare_ties {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set spare_clock_pin CLK
