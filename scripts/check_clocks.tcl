@@ -195,9 +195,24 @@ foreach clock {clk_core clk_axi} {
   report_check "$clock port registers" [expr {$port_count > 0}] \
     [format "%d registers, latency min %.*f max %.*f mean %.*f %s" \
       $port_count $digits $port_low $digits $port_high $digits $port_mean $unit]
+  # Report the spare flip-flops apart. They have no timed path until a fix
+  # uses them, and their leaves near the root put them at the edge of a
+  # lane's range, so they would hide the skew of the lane's own registers.
   set by_region [dict create]
+  set spare_pins {}
   foreach pin [dict values $clock_pins] {
-    dict lappend by_region [region_of [get_cells -of_objects $pin]] $pin
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_*_flop_* [get_full_name $cell]]} {
+      lappend spare_pins $pin
+      continue
+    }
+    dict lappend by_region [region_of $cell] $pin
+  }
+  if {[llength $spare_pins]} {
+    lassign [summarize $spare_pins] count low high mean
+    report_check "$clock spare flip-flops" [expr {$count == [llength $spare_pins]}] \
+      [format "%d registers, latency min %.*f max %.*f mean %.*f, %+.*f %s from the port registers' mean, not held to the lane skew" \
+        $count $digits $low $digits $high $digits $mean $digits [expr {$mean - $port_mean}] $unit]
   }
   foreach region [lsort [dict keys $by_region]] {
     lassign [summarize [dict get $by_region $region]] count low high mean

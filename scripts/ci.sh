@@ -70,12 +70,14 @@ for level in wus_asap7 wus_sg13g2; do
   finish "place_$level"
   if [ -f "build/$level/4_place.odb" ]; then
     step "floorplan_$level" make check-floorplan LEVEL=$level
+    step "spares_$level" make check-spares LEVEL=$level
     step "stitch_$level" make stitch LEVEL=$level THREADS=$threads
     step "scan_flush_$level" make check-scan LEVEL=$level
     step "early_$level" signoff run signoff/$level.toml --early build/$level/5_stitch.odb --out "$logs/signoff_early_$level"
   else
     echo "ci: no placed database for $level"
     verdict "floorplan_$level" 1
+    verdict "spares_$level" 1
     verdict "early_$level" 1
   fi
 done
