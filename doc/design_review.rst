@@ -348,3 +348,76 @@ clock gate models, and cases were worked by hand.
      - the attempts tables of run records SG13G2 clock network between the
        gates and ASAP7 clock network: no attempt met its targets with that
        margin, so none was routed
+
+Review of the spare cell and metal-only ECO plan (release 1.3)
+--------------------------------------------------------------
+
+The plan for release 1.3 adds spare cells and a metal revision to both
+kits, fixes the SG13G2 trunk's feed stage, and proves on a trial change
+that a fix can be made and signed off in metal alone. It was read against
+the requirements, the released design's records, the placement, clock
+and leakage scripts and the sign-off command's frozen check, and cases
+were worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A trial that moves the metal revision on a scratch database but
+       leaves the RTL, the synthesized netlist and the bench at 0x00 fails
+       equivalence, the RTL proof and the bench on the final netlist, and
+       a trial limited to frozen, routing, DRC, LVS and slack never meets
+       them, so it could pass while the path that it proves does not work.
+     - high
+     - The trial is made as a real fix: a patch in ``eco/`` to a copy of
+       the RTL and bench, the patched RTL synthesized as the new
+       ``files.synth``, and every check run on the trial's configuration.
+     - run record Trial metal-only ECO
+   * - M2
+     - SG13G2 clusters of four 49 um2 flip-flops and muxes, about
+       414 um2, add 0.63% of the core to release 1.2's 67.5%, about
+       68.1% against the range's 68%.
+     - medium
+     - SG13G2 clusters hold two flip-flops and no mux, about 280 um2.
+     - ``check_floorplan`` utilization on the placed and final databases;
+       run record Spare cells, metal revision and trunk rule
+   * - M3
+     - A spare flip-flop clocked from the nearest leaf in the center most
+       likely lands on a gated leaf (576 of the register file's bits sit
+       behind 72 write-enabled gates), so a new sticky bit never sets, and
+       a ninth sink on an SG13G2 leaf breaks the fanout limit of 8.
+     - high
+     - Spare flip-flops are clocked at build time as sinks of free-running
+       leaves, clk_core in the lanes and half clk_core, half clk_axi in
+       the center, and are not dont_touch, so the tree builder takes them.
+     - ``check_spares`` (each spare flip-flop with its clock and leaf, and
+       no clock gate with a live enable on its way); ``check_clocks``
+       lists them by clock; the trial's clock check
+   * - M4
+     - The leakage ECO ranks cells by slack, and a spare with no timed path
+       ranks first: dont_touch spares stop ``swapMaster`` with ODB-0368,
+       and free ones all become RVT.
+     - high
+     - The leakage ECO skips spares, as it skips the clock drivers, and
+       reports their share of the leakage.
+     - ``check_spares`` on wus_asap7_eco (every spare LVT); the leakage
+       stage's log
+   * - M5
+     - The detailed router also moves neighbouring wires and clock trunks
+       on a routed database, whatever their wire type, so a trial that
+       rerouted neighbours on every layer would pass a frozen check that
+       keeps only base layers, pins and outline.
+     - medium
+     - The other nets are held as special wires in a scratch session from
+       the DEF, the new wiring is spliced into the patched DEF, and the
+       frozen check also keeps the layers above those that the change
+       needs. The clock check runs, and the record names the layers that
+       changed.
+     - run record Trial metal-only ECO (frozen check with its layers, clock
+       check)

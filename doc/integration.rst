@@ -899,6 +899,58 @@ standard cells of wus_asap7 without tap, fill and decap cells. wus_asap7_eco
 has the same number of cells. The leakage is that of the sign-off command's
 power check, with the activity of the workload above.
 
+Spare cells and the metal revision
+----------------------------------
+
+From release 1.3 on, both macros carry spare cells and a metal revision,
+so that a fix after the base layers are frozen can be made in metal alone.
+The spares stand in clusters on a regular grid over the core. Each
+cluster holds its own tie-high and tie-low cell, every spare gate input is
+tied to one of them, and every spare output is open. A fix takes a gate by
+cutting its input from the tie net and wiring it to the logic, so it adds
+wire and vias but no cell. Spare flip-flops are sinks of free-running
+leaves of the clock tree and have their data tied, so a fix never has to
+join a clock net. In the lanes they hang on clk_core, and in the center
+half of each cluster's flip-flops hang on clk_core and half on clk_axi.
+Spares are kept from repair and sizing, stay out of the scan chains, are
+fixed in place and keep LVT on ASAP7 through the leakage ECO.
+
+.. list-table:: Spare clusters by kit
+   :header-rows: 1
+
+   * - Figure
+     - wus_asap7
+     - wus_sg13g2
+   * - grid
+     - 13 x 2, 26 clusters
+     - 10 x 3, 30 clusters
+   * - cluster
+     - 4 DFFHQNx1, 4 NAND2x1, 4 NOR2x1, 6 INVx1, 2 AOI22x1, 2 OAI21x1,
+       2 XOR2x1, 2 AO22x1, 2 BUFx4, TIEHIx1 and TIELOx1, all LVT
+     - 2 dfrbpq_1, 4 nand2_1, 4 nor2_1, 4 inv_1, 2 a22oi_1, 2 o21ai_1,
+       2 xor2_1, 2 buf_2, tiehi and tielo
+   * - inputs tied high
+     - NOR2 and OAI21
+     - NOR2, OAI21 and the flip-flops' RESET_B
+   * - farthest core point from a cluster, bound
+     - 21.0 um, 25 um
+     - 230.5 um, 260 um
+
+Cells are named ``spare_NN_KIND_K`` (for example ``spare_07_inverter_2``),
+and cluster NN's ties drive the nets ``spare_NN_high`` and
+``spare_NN_low``. ``make check-spares-only DATABASE=...`` prints the map of
+a database: every cluster with its box and contents, the farthest core
+point, every spare flip-flop with its clock and leaf net, and the spares'
+area, Vt and leakage share.
+
+``ID[7:0]`` (``METAL_REVISION``) comes from eight tie-low cells
+``u_regs.u_revision.g_bit[N].u_low``, each with a tie-high
+``u_regs.u_revision.g_bit[N].u_high`` beside it whose output is open. A
+metal-only release sets bit N by moving the net
+``u_regs.metal_revision[N]`` from the tie-low's output to the tie-high's.
+``ID[15:8]`` (``BASE_REVISION``) is 0x01 and changes only with the base
+layers.
+
 Hand-off views
 --------------
 

@@ -18,6 +18,45 @@ hardened as two flat macros:
 
 ## Status
 
+### Release 1.3, in progress
+
+Release 1.2 (b3b5329) is the released design, and every figure of this
+README's tables comes from its release run unless it names another.
+Release 1.3 is in progress. It adds spare cell clusters and a
+metal-programmable revision to both kits and fixes SG13G2's trunk feed
+stage. What has landed for it:
+- `ID[7:0]` (`METAL_REVISION`) comes from eight kept tie cells, each with
+  a tie of the other value beside it, and `ID[15:8]` is the base revision
+  0x01. ID still reads 0x5755_0100 (be0b19b, doc/specification.rst, RTL
+  freeze).
+- Spare clusters are placed after global placement on a 13 x 2 (ASAP7) or
+  10 x 3 (SG13G2) grid, with tied inputs, open outputs and flip-flops on
+  free-running leaves. `check_spares` prints each level's map and fails on
+  a missing cluster or a core point beyond 25 um (ASAP7) or 260 um
+  (SG13G2). It runs in CI and in `make signoff`.
+- The trunk's rule doubles width and spacing on Metal2 to Metal5, so the
+  feed stage that the router put on Metal3 gets the width it was sized for.
+
+A first build of both kits at the release 1.3 flow (999da86; SG13G2 with
+buf_4 spares) gave, against release 1.2 (runs/spare_cells.rst):
+- wus_asap7: SIGNOFF PASS, 28 passed, setup +9.7 ps, hold +4.1 ps, spares
+  0.62% of the core, farthest core point 21.0 um, utilization 65.2%. Lane 1
+  skew (49.3 against 33.8 ps), whole-die skew (52.3 against 40.8 ps), clock
+  power (5.20 against 5.09 mW), port-register skew (28.3 against
+  24.9 ps) and hold buffers (2,400 against 2,127) came out worse.
+- wus_sg13g2: trunk slew 0.125 ns (0.153 in release 1.2), crossing balance
+  -0.010 ns (+0.101), mean insertion 1.794 ns (1.956), farthest core point
+  230.5 um, but utilization 68.04% against 68%, so the spares' buffers
+  were cut to the second size (4e89c5a).
+A second SG13G2 build with the smaller buffers (4e89c5a) is recorded in
+runs/spare_cells.rst.
+
+The trial metal-only ECO of the plan is scripted (eco/, flow/metal_*.tcl,
+`make metal LEVEL=wus_sg13g2_metal`), and its record is
+runs/metal_trial.rst. The release run of 1.3 has not been made.
+
+### Release 1.2
+
 Release 1.2 is commit b3b5329. The release run built every level from an
 empty build folder with one `make signoff` at that commit, which exited 0,
 and then ran the sign-off command's release bars on each level
