@@ -49,11 +49,11 @@ for {set i 0} {$i < $tap_count} {incr i} {
   lappend taps [expr {$x_min + (2 * $i + 1) * $length / (2.0 * $tap_count)}]
 }
 
-# Double the width and spacing on every layer that the clock may take. With
-# the rule on Metal4 and Metal5 alone, the router ran the 700 um feed stage
-# on single-width Metal3 (311 ohm against the 154 ohm sized for), and its
-# slew reached 0.153 ns.
-create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+# Double width and spacing on Metal4 and Metal5 only. The router runs the
+# 700 um feed stage on single-width Metal3 (311 ohm against the 154 ohm
+# sized for, 0.153 ns of slew), but with the rule on Metal2 to Metal5 it
+# left two trunk nets open while it reported no violation.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set ndr [$block findNonDefaultRule clock_trunk]
 
 # Name each net apart from its driver, because a SPEF node such as

@@ -711,6 +711,36 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 router, 0 deck
      - 1,326,876 um2 (67.5%)
      - release_1_2.rst
+   * - spares13-asap7
+     - wus_asap7
+     - build to the views at flow 999da86 with spare cells and revision ties, SIGNOFF PASS (28 passed); its leakage ECO was stopped unfinished
+     - +9.7 ps (sign-off, SS)
+     - 0
+     - +4.1 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 9,793 um2 (65.2%)
+     - spare_cells.rst
+   * - spares13-sg13g2-a
+     - wus_sg13g2
+     - build to the views at flow 999da86, buf_4 spares; check_floorplan failed on utilization; sign-off run stopped by the memory limit
+     - +0.058 ns (flow's extraction, slow)
+     - 0
+     - +49 ps fast
+     - 0
+     - 0 router
+     - 1,337,432 um2 (68.04%)
+     - spare_cells.rst
+   * - spares13-sg13g2-b
+     - wus_sg13g2
+     - build at 4e89c5a, buf_2 spares; -0.059 ns after repair at global routing, -0.024 ns before the ECO round
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - spare_cells.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, last in the release 1.2 run

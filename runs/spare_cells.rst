@@ -26,8 +26,9 @@ What changed
   them.
 - ``flow/leakage.tcl`` leaves the spares out of the swaps and reports
   their share of the leakage.
-- ``flow/sg13g2_trunk.tcl`` doubles width and spacing on Metal2 to Metal5
-  in the trunk's rule, in place of Metal4 and Metal5 alone.
+- ``flow/sg13g2_trunk.tcl`` doubled width and spacing on Metal2 to Metal5
+  in the trunk's rule, in place of Metal4 and Metal5 alone. Both SG13G2
+  builds ran with that rule, which was then taken back (below).
 - ``scripts/check_spares.tcl`` prints the spare map of a database and
   fails on a missing or incomplete cluster, a core point beyond the bound,
   a spare flip-flop on a gated leaf or without tied data, a spare that is
@@ -222,8 +223,34 @@ to -0.010 ns.
 Second SG13G2 build
 -------------------
 
-The second build (4e89c5a, sg13g2_buf_2 in the clusters) met -0.059 ns
-after repair at global routing (-0.637 ns in the first build), with no
-congested cell, and +0.024 ns short of closure after routing
-(-0.024 ns), where the ECO's round buffered three weak drivers and added
-two hold buffers.
+The second build (4e89c5a, sg13g2_buf_2 in the clusters) read -0.059 ns
+of setup after repair at global routing (-0.637 ns in the first build),
+with no congested cell, and -0.024 ns on the extraction after routing.
+The ECO's round buffered three weak drivers and added two hold buffers.
+
+The second build's final database reads 68.05% utilization (spares
+8,383 um2), so ``check_floorplan`` fails on it too: the smaller buffers
+saved 327 um2, and the rest of the design came out 516 um2 larger than in
+the first build. Its setup is +0.044 ns and its hold +0.039 ns (flow's
+extraction, after the ECO round).
+
+Trunk rule taken back
+---------------------
+
+The trial's sign-off run on the first SG13G2 build found two trunk nets
+open, and ``signoff run --only routing`` on that build's own database gave
+the same::
+
+   fail opens: 2 of 75077 signal nets open: clk_axi_trunk_east_west_clock (clk_axi_trunk_east_west_west/A on Metal1 at 1796.930 360.785 um does not reach clk_axi_trunk_east_west/X), clk_core_trunk_east_clock (...)
+   fail rule/M3.d: 3 of 'Min. Metal3 area (µm²) = 0.144' at (2124.96, 375.06) in wus_top, ...
+
+The detailed router had reported no violation. In the DEF,
+``clk_core_trunk_east_clock`` ends in a Metal2 stub and a Via2 at
+x 2163.84 um with no Metal3 wire to it, beside double-width Metal2 and
+Metal3 segments of the rule. Release 1.2's rule, on Metal4 and Metal5
+alone, routed every trunk net, so the rule is back to it, and the trunk
+slew and crossing stay open until the feed stage is sized for the layer
+that it gets or kept on Metal4 and Metal5 by other means. The slew and
+crossing figures above show what the wider feed stage gives, on a layout
+that does not pass routing.
+

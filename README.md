@@ -23,7 +23,7 @@ hardened as two flat macros:
 Release 1.2 (b3b5329) is the released design, and every figure of this
 README's tables comes from its release run unless it names another.
 Release 1.3 is in progress. It adds spare cell clusters and a
-metal-programmable revision to both kits and fixes SG13G2's trunk feed
+metal-programmable revision to both kits, and is to fix SG13G2's trunk feed
 stage. What has landed for it:
 - `ID[7:0]` (`METAL_REVISION`) comes from eight kept tie cells, each with
   a tie of the other value beside it, and `ID[15:8]` is the base revision
@@ -34,8 +34,6 @@ stage. What has landed for it:
   free-running leaves. `check_spares` prints each level's map and fails on
   a missing cluster or a core point beyond 25 um (ASAP7) or 260 um
   (SG13G2). It runs in CI and in `make signoff`.
-- The trunk's rule doubles width and spacing on Metal2 to Metal5, so the
-  feed stage that the router put on Metal3 gets the width it was sized for.
 
 A first build of both kits at the release 1.3 flow (999da86; SG13G2 with
 buf_4 spares) gave, against release 1.2 (runs/spare_cells.rst):
@@ -44,12 +42,13 @@ buf_4 spares) gave, against release 1.2 (runs/spare_cells.rst):
   skew (49.3 against 33.8 ps), whole-die skew (52.3 against 40.8 ps), clock
   power (5.20 against 5.09 mW), port-register skew (28.3 against
   24.9 ps) and hold buffers (2,400 against 2,127) came out worse.
-- wus_sg13g2: trunk slew 0.125 ns (0.153 in release 1.2), crossing balance
-  -0.010 ns (+0.101), mean insertion 1.794 ns (1.956), farthest core point
-  230.5 um, but utilization 68.04% against 68%, so the spares' buffers
-  were cut to the second size (4e89c5a).
-A second SG13G2 build with the smaller buffers (4e89c5a) is recorded in
-runs/spare_cells.rst.
+- wus_sg13g2, with the trunk's rule widened to Metal2 to Metal5: trunk
+  slew 0.125 ns (0.153 in release 1.2), crossing balance -0.010 ns
+  (+0.101), mean insertion 1.794 ns (1.956), farthest core point 230.5 um.
+  But the router left two trunk nets open under that rule, so it was taken
+  back, and utilization read 68.04% against 68%. Smaller spare buffers
+  (4e89c5a) gave 68.05% in a second build, so the utilization target of
+  the plan is missed and listed in `signoff/pending`.
 
 The trial metal-only ECO of the plan is scripted (eco/, flow/metal_*.tcl,
 `make metal LEVEL=wus_sg13g2_metal`), and its record is
