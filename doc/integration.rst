@@ -935,6 +935,9 @@ fixed in place and keep LVT on ASAP7 through the leakage ECO.
    * - farthest core point from a cluster, bound
      - 21.0 um, 25 um
      - 230.5 um, 260 um
+   * - spare area, share of the core
+     - 92.5 um2, 0.62%
+     - 8,383 um2, 0.43%
 
 Cells are named ``spare_NN_KIND_K`` (for example ``spare_07_inverter_2``),
 and cluster NN's ties drive the nets ``spare_NN_high`` and

@@ -52,7 +52,20 @@ buf_4 spares) gave, against release 1.2 (runs/spare_cells.rst):
 
 The trial metal-only ECO of the plan is scripted (eco/, flow/metal_*.tcl,
 `make metal LEVEL=wus_sg13g2_metal`), and its record is
-runs/metal_trial.rst. The release run of 1.3 has not been made.
+runs/metal_trial.rst.
+
+Open for release 1.3:
+- SG13G2's trunk feed stage (the wider rule left nets open).
+- SG13G2 utilization 68.05% against 68%.
+- ASAP7's lane 1 skew, whole-die skew, clock power, port-register skew and
+  hold buffers, worse than release 1.2 in the first build, with causes not
+  traced.
+- wus_asap7_eco with spares: its leakage stage was stopped unfinished, so
+  the spares' Vt after the ECO and the ECO's leakage are not measured.
+- The revision's tie-high cells are not fixed after placement, so later
+  legalization moves them up to 14 um from their tie-low on SG13G2.
+- No SG13G2 build of the current flow has been checked, and the release
+  run of 1.3 has not been made.
 
 ### Release 1.2
 
