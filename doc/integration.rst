@@ -915,7 +915,7 @@ half of each cluster's flip-flops hang on clk_core and half on clk_axi.
 Spares are kept from repair and sizing, stay out of the scan chains, are
 fixed in place and keep LVT on ASAP7 through the leakage ECO.
 
-.. list-table:: Spare clusters by kit
+.. list-table:: Spare clusters by kit, from check_spares on the final databases of run record Spare cells, metal revision and trunk rule (ASAP7 999da86, SG13G2 4e89c5a)
    :header-rows: 1
 
    * - Figure
