@@ -228,6 +228,14 @@ of setup after repair at global routing (-0.637 ns in the first build),
 with no congested cell, and -0.024 ns on the extraction after routing.
 The ECO's round buffered three weak drivers and added two hold buffers.
 
+The second build's ``check_clocks`` on its views' SPEF, with the spare
+flip-flops apart, reads at slow a trunk slew of 0.121 ns, a crossing
+balance of +0.029 ns, a mean clk_core insertion of 1.823 ns and lane skews
+of 0.309 and 0.240 ns (0.107 and 0.151 ns at fast). Three register clock
+pins read 0.151 ns against the check's 0.150 ns, the worst at
+``u_intake.bank_data[859]$_DFF_P_/CLK``. Its sign-off run was not finished
+in this session.
+
 The second build's final database reads 68.05% utilization (spares
 8,383 um2), so ``check_floorplan`` fails on it too: the smaller buffers
 saved 327 um2, and the rest of the design came out 516 um2 larger than in
