@@ -252,7 +252,12 @@ the same::
    fail opens: 2 of 75077 signal nets open: clk_axi_trunk_east_west_clock (clk_axi_trunk_east_west_west/A on Metal1 at 1796.930 360.785 um does not reach clk_axi_trunk_east_west/X), clk_core_trunk_east_clock (...)
    fail rule/M3.d: 3 of 'Min. Metal3 area (µm²) = 0.144' at (2124.96, 375.06) in wus_top, ...
 
-The detailed router had reported no violation. In the DEF,
+The second build gave one of them again (``signoff run --only
+routing`` on its final database)::
+
+   fail opens: 1 of 75122 signal nets open: clk_core_trunk_east_clock (clk_core_trunk_east_west/A on Metal1 at 2163.650 360.785 um does not reach clk_core_trunk_east/X)
+
+The detailed router had reported no violation in either build. In the DEF,
 ``clk_core_trunk_east_clock`` ends in a Metal2 stub and a Via2 at
 x 2163.84 um with no Metal3 wire to it, beside double-width Metal2 and
 Metal3 segments of the rule. Release 1.2's rule, on Metal4 and Metal5
