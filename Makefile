@@ -342,3 +342,82 @@ check-views: views check-views-only
 
 check-views-only:
 	$${PYTHON_EXE:-python3} scripts/check_views
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO trial
+#
+# LEVEL=wus_asap7_metal and LEVEL=wus_sg13g2_metal patch a copy of the RTL
+# and bench (eco/), synthesize the copy, and make the same change in metal
+# alone on a scratch copy of the released database. These levels stay out
+# of the signoff target and are not released.
+METAL_LEVELS = wus_asap7_metal wus_sg13g2_metal
+KIT_wus_asap7_metal = asap7
+KIT_wus_sg13g2_metal = sg13g2
+METAL_START_wus_asap7_metal = build/wus_asap7_eco/final.odb
+METAL_START_wus_sg13g2_metal = build/wus_sg13g2/final.odb
+METAL_PATCH = eco/metal_revision.patch
+
+# The changed nets route below the layers that the trial's sign-off holds
+# frozen. The moved load needs the slack that a spare pair at the spare
+# bound's distance costs.
+METAL_TOP_LAYER_asap7 = M4
+METAL_TOP_LAYER_sg13g2 = Metal3
+METAL_SLACK_NS_asap7 = 0.3
+METAL_SLACK_NS_sg13g2 = 1.0
+
+.PHONY: metal metal-source metal-synth metal-eco
+metal: metal-synth metal-eco
+
+ifneq ($(filter $(LEVEL),$(METAL_LEVELS)),)
+METAL_BASE = $(LEVEL:_metal=)
+METAL_START = $(METAL_START_$(LEVEL))
+METAL_TOP_LAYER = $(METAL_TOP_LAYER_$(KIT))
+METAL_SLACK_NS = $(METAL_SLACK_NS_$(KIT))
+export METAL_TOP_LAYER METAL_SLACK_NS
+
+metal-source: $(OUT)/design.json
+metal-synth: $(OUT)/synth.stat
+metal-eco: $(OUT)/metal_eco.rpt
+
+# patched copy of the RTL, bench and design files, with a design file for
+# sign-off that names the copy
+$(OUT)/source.digest: $(METAL_PATCH) $(wildcard rtl/*.sv rtl/$(KIT)/*.sv tb/*.sv designs/$(METAL_BASE).json) FORCE
+	$(digest)
+
+$(OUT)/design.json: $(OUT)/source.digest
+	rm -rf $(OUT)/src
+	mkdir -p $(OUT)/src
+	cp -r rtl tb designs $(OUT)/src/
+	patch -p1 --forward --no-backup-if-mismatch -d $(OUT)/src < $(METAL_PATCH)
+	sed -e 's|"rtl/|"$(OUT)/src/rtl/|' -e 's|"tb/|"$(OUT)/src/tb/|' $(OUT)/src/designs/$(METAL_BASE).json > $@
+
+# synthesis of the patched copy, run inside it because the script reads
+# rtl/ from its working folder
+$(OUT)/metal_synth.digest: $(OUT)/source.digest flow/synth.tcl flow/abc.script $(SETTINGS) FORCE
+	$(digest)
+
+$(OUT)/synth.stat: $(OUT)/metal_synth.digest $(OUT)/design.json
+	ln -sfn $(CURDIR)/flow $(OUT)/src/flow
+	cd $(OUT)/src && OUT=.. $(YOSYS) -q -l ../synth.log -c flow/synth.tcl
+	cat $(OUT)/synth.stat
+
+# the change on a scratch copy of the start database: connections, routing
+# of the changed nets with every other net held, spliced into the patched
+# DEF and checked there, the final database and the GDS
+$(OUT)/metal.digest: $(METAL_START) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_splice.py flow/metal_check.tcl flow/metal_final.tcl \
+                     flow/post_route.tcl flow/extract.tcl flow/gds.py $(wildcard constraints/$(METAL_BASE)*.sdc) $(STAGE_TOOLS) FORCE
+	$(digest)
+
+$(OUT)/metal_eco.rpt: $(OUT)/metal.digest
+	rm -f $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.gds
+	cp $(METAL_START) $(OUT)/0_start.odb
+	METAL_START=$(OUT)/0_start.odb $(OPENROAD) -log $(OUT)/metal_eco.log flow/metal_eco.tcl
+	$(OPENROAD) -log $(OUT)/metal_route.log flow/metal_route.tcl
+	$(OPENROAD) -log $(OUT)/metal_final.log flow/metal_final.tcl
+	$${PYTHON_EXE:-python3} flow/gds.py
+	cat $@
+else
+metal-source metal-synth metal-eco:
+	@echo "make $@ needs LEVEL set to one of $(METAL_LEVELS)" >&2
+	@exit 1
+endif

@@ -1,0 +1,108 @@
+# Tricot-WUS on ASAP7: trial metal-only ECO on the shipped database
+include = "signoff/wus_asap7_metal.limits.toml"
+design = "build/wus_asap7_metal/design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+# The patch in eco/ changes a copy of the RTL and bench, so equivalence
+# and the RTL proof compare against that copy and its synthesis
+[files]
+synth = "build/wus_asap7_metal/synth.v"
+odb = "build/wus_asap7_metal/final.odb"
+gds = "build/wus_asap7_metal/final.gds"
+
+[frozen]
+start = "build/wus_asap7_eco/final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change moves connections to the revision ties and spare cells that the base layers already hold, and routes the changed nets on M1 to M4 alone, so every cell, port, pin, the clock tree and the wiring from V4 up stay as shipped"
+
+# Hold leakage at the workload, typical corner, at least a quarter below
+# the closed design's 0.060 mW
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.045
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wus_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wus_asap7_shift.sdc"]
+
+# boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# port budgets in shift, as in func
+[[timing.port]]
+name = "re_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.915]
+output_ns = [0.0, 0.915]
+
+# scan data gets 40% of its clock's period at each side, in both modes
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
+# scan enable toggles between shift and capture in shift mode, and is
+# constant in func
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 40]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches the chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, so the tester drives each domain's reset directly"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are whole 32-bit words, so the two low address bits select nothing, and the protection attributes are accepted and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
