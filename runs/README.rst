@@ -741,6 +741,26 @@ overflow and DRC are not measured before the clock tree and routing.
      - see the record
      - see the record
      - spare_cells.rst
+   * - metal-trial-sg13g2
+     - wus_sg13g2_metal
+     - make metal on a copy of spares13-sg13g2-a, then every check: SIGNOFF FAIL, 25 passed (frozen, equiv, rtl, gatesim, clocks, slack among them)
+     - +0.058 ns (sign-off, slow)
+     - 0
+     - see the record
+     - not run
+     - 3 Metal3 area (start's trunk nets), 2 opens
+     - 1,337,432 um2 (68.04%)
+     - metal_trial.rst
+   * - metal-trial-asap7
+     - wus_asap7_metal
+     - make metal on a copy of spares13-asap7 (closed database), then every check: SIGNOFF FAIL, 25 passed
+     - +9.7 ps (sign-off, SS)
+     - 0
+     - see the record
+     - not run
+     - 3 M3 corner spacings on the moved net
+     - 9,793 um2 (65.2%)
+     - metal_trial.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares each run with. It is written by ``signoff run --record``, last in the release 1.2 run
