@@ -267,3 +267,17 @@ that it gets or kept on Metal4 and Metal5 by other means. The slew and
 crossing figures above show what the wider feed stage gives, on a layout
 that does not pass routing.
 
+
+Not run
+-------
+
+- The leakage ECO of wus_asap7_eco on the ASAP7 build was stopped in its
+  third round to free the machine, so the spares' Vt after the ECO and the
+  ECO's leakage were not measured.
+- Neither SG13G2 build has a finished sign-off run: the first was stopped
+  by the memory limit, and the second got only the routing check and the
+  project's own checks.
+- No build has run with the trunk rule back on Metal4 and Metal5 and the
+  buf_2 spares together, which is the flow as it stands.
+- The causes of ASAP7's lane 1 skew, its hold buffers and SG13G2's
+  register clock-pin slew of 0.151 ns were not traced.
