@@ -403,7 +403,10 @@ $(OUT)/synth.stat: $(OUT)/metal_synth.digest $(OUT)/design.json
 
 # the change on a scratch copy of the start database: connections, routing
 # of the changed nets with every other net held, spliced into the patched
-# DEF and checked there, the final database and the GDS
+# DEF and checked there, the final database and the GDS. A round whose
+# check finds a violation on a changed net covers that spot in the next
+# round. Each round routes in a session of its own, because the router
+# ignored a cover added after its first run in the same session.
 $(OUT)/metal.digest: $(METAL_START) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_splice.py flow/metal_check.tcl flow/metal_final.tcl \
                      flow/post_route.tcl flow/extract.tcl flow/gds.py $(wildcard constraints/$(METAL_BASE)*.sdc) $(STAGE_TOOLS) FORCE
 	$(digest)
@@ -412,7 +415,16 @@ $(OUT)/metal_eco.rpt: $(OUT)/metal.digest
 	rm -f $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.gds
 	cp $(METAL_START) $(OUT)/0_start.odb
 	METAL_START=$(OUT)/0_start.odb $(OPENROAD) -log $(OUT)/metal_eco.log flow/metal_eco.tcl
-	$(OPENROAD) -log $(OUT)/metal_route.log flow/metal_route.tcl
+	rm -f $(OUT)/metal_keep_out.txt $(OUT)/metal_route_*.log $(OUT)/metal_check_*.log
+	for round in 1 2 3; do \
+	  echo "Routing round $$round"; \
+	  $(OPENROAD) -log $(OUT)/metal_route_$$round.log flow/metal_route.tcl || exit 1; \
+	  $${PYTHON_EXE:-python3} flow/metal_splice.py || exit 1; \
+	  $(OPENROAD) -log $(OUT)/metal_check_$$round.log flow/metal_check.tcl || exit 1; \
+	  [ -s $(OUT)/metal_check.txt ] || break; \
+	  [ $$round -lt 3 ] || { echo "violations on the changed nets after $$round rounds" >&2; exit 1; }; \
+	  cat $(OUT)/metal_check.txt >> $(OUT)/metal_keep_out.txt; \
+	done
 	$(OPENROAD) -log $(OUT)/metal_final.log flow/metal_final.tcl
 	$${PYTHON_EXE:-python3} flow/gds.py
 	cat $@

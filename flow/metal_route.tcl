@@ -108,66 +108,47 @@ foreach net [$block getNets] {
 }
 puts "Held $held nets as special, $shapes shapes, in [expr {[clock seconds] - $start}] s"
 
-# Route the changed nets below the frozen layers, splice them into the
-# patched DEF and check them there with every net regular. The router does
-# not hold its corner spacing to the special wires: on the ASAP7 trial it
-# reported no violation where sign-off found three on M3. Each spot found
-# is covered for the next round by a special wire of a net of its own,
-# because the router routed straight through blockages (dbObstruction)
-# put there.
-set_routing_layers -signal $min_routing_layer-$top_layer
-set keep_out_margin [expr {2 * [[[ord::get_db_tech] findLayer $top_layer] getPitch]}]
-set dbu [$block getDbUnitsPerMicron]
-set rounds 3
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-for {set round 1} {$round <= $rounds} {incr round} {
-  set start [clock seconds]
-  global_route -allow_congestion -verbose
-  puts "Round $round: global routing took [expr {[clock seconds] - $start}] s"
-
-  set start [clock seconds]
-  set report $out/metal_route_drc.rpt
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  set violations [count_markers $report]
-  puts "Round $round: detailed routing took [expr {[clock seconds] - $start}] s, violations left: $violations"
-  if {$violations} {
-    error "$violations router violations left, see $report"
-  }
-
-  write_def $out/metal_routed.def
-  exec $python flow/metal_splice.py >@ stdout 2>@ stderr
-  exec openroad -no_init -no_splash -exit -log $out/metal_check_$round.log flow/metal_check.tcl >@ stdout 2>@ stderr
-  set handle [open $out/metal_check.txt]
+# Cover each spot where an earlier round's check found a violation on a
+# changed net with a special wire of a net of its own. The router keeps no
+# corner spacing to special wires (three M3 violations on the ASAP7 trial
+# that it did not report), and it routed straight through a blockage.
+set spots {}
+if {[file exists $out/metal_keep_out.txt]} {
+  set handle [open $out/metal_keep_out.txt]
   set spots [split [string trim [read $handle]] "\n"]
   close $handle
-  if {![llength $spots]} {
-    puts "Round $round: no violation on the changed nets"
-    break
-  }
-  if {$round == $rounds} {
-    error "[llength $spots] violations on the changed nets after $rounds rounds, see $out/metal_check.rpt"
-  }
-
-  # Cover each spot, and route the changed nets again
-  if {$round == 1} {
-    set keep_out [odb::dbNet_create $block metal_eco_keep_out]
-    $keep_out setSpecial
-    set keep_out_wire [odb::dbSWire_create $keep_out ROUTED]
-  }
+}
+if {[llength $spots]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * [[[ord::get_db_tech] findLayer $top_layer] getPitch]}]
+  set keep_out [odb::dbNet_create $block metal_eco_keep_out]
+  $keep_out setSpecial
+  set keep_out_wire [odb::dbSWire_create $keep_out ROUTED]
   foreach spot $spots {
     lassign [split $spot "\t"] layer_name x1 y1 x2 y2
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbSBox_create $keep_out_wire $layer \
-      [expr {round($x1 * $dbu) - $keep_out_margin}] [expr {round($y1 * $dbu) - $keep_out_margin}] \
-      [expr {round($x2 * $dbu) + $keep_out_margin}] [expr {round($y2 * $dbu) + $keep_out_margin}] NONE
+    odb::dbSBox_create $keep_out_wire [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}] NONE
   }
-  foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "Round $round: blocked [llength $spots] spots"
+  puts "Covered [llength $spots] spots of earlier rounds"
 }
+
+# Route the changed nets below the frozen layers
+set_routing_layers -signal $min_routing_layer-$top_layer
+set start [clock seconds]
+global_route -allow_congestion -verbose
+puts "Global routing took [expr {[clock seconds] - $start}] s"
+
+set start [clock seconds]
+set report $out/metal_route_drc.rpt
+file delete $report
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+set violations [count_markers $report]
+puts "Detailed routing took [expr {[clock seconds] - $start}] s, violations left: $violations"
+
+# Write the routed nets, and fail on router violations
+write_def $out/metal_routed.def
 puts "Routing stage time [expr {[clock seconds] - $stage_start}] s"
+if {$violations} {
+  error "$violations router violations left, see $report"
+}

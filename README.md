@@ -56,10 +56,12 @@ revision bit 0 and one net's load onto a spare inverter pair at the bound
 on a scratch copy of each kit's first 1.3 build, routing only the changed
 nets below the frozen layers. The sign-off command passed frozen, equiv,
 rtl, gatesim, bench, clocks and slack on both trial levels, and gave
-SIGNOFF FAIL on both. ASAP7 fails on three M3 corner spacings of the moved
-net, and on the leakage goal, because the start was the closed database
-and not the leakage ECO's. SG13G2 fails on the start's open trunk nets.
-Neither level has a record row.
+SIGNOFF FAIL on both. ASAP7's first run failed on three M3 corner
+spacings of the moved net; with a rule check of the changed nets and a
+second routing round around the spots, its second run passed routing and
+DRC (27 passed) and fails only the leakage goal, because the start was the
+closed database and not the leakage ECO's. SG13G2 fails on the start's
+open trunk nets. Neither level has a record row.
 
 Open for release 1.3:
 - SG13G2's trunk feed stage (the wider rule left nets open).
