@@ -55,6 +55,13 @@ input_pct = [0, 40]
 name = "scan_out*"
 output_pct = [0, 40]
 
+# scan enable toggles between shift and capture in shift mode, and is
+# constant in func
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 40]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
