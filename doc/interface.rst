@@ -216,7 +216,8 @@ Register map
 All registers are 32 bits wide. Fields not listed read 0 and ignore writes.
 The reset values are those after the AXI reset; the core reset does not
 change any register in this table except the read-only ones that reflect the
-core.
+core. DECISION, BEST_ENERGY, NOISE and ENERGY keep their values through the
+AXI reset; only the core reset clears them.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +334,11 @@ after the port rises. Both clocks run during a reset.
        intake becomes not aligned; ``re_ready`` and ``dec_valid`` are low; the
        energies, DECISION, BEST_ENERGY and NOISE read 0 afterwards. The AXI
        domain keeps its registers and serves accesses, with the outcomes in
-       the table above. A command in flight is lost.
+       the table above. A command in flight is lost. An RE accepted at the
+       edge that asserts the core reset is discarded unchecked. A decision
+       due at that edge is cut: ``dec_valid`` stays low, the decision may
+       show on ``dec_status``, ``dec_group`` and ``dec_offset`` for that
+       cycle, and its IRQ_STATUS bits may or may not be set.
    * - rst_axi_n alone
      - 4 clk_axi cycles
      - The registers return to their reset values and every AXI ready and

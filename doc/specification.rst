@@ -96,9 +96,10 @@ it is never an error.
 While no window is pending or open, the intake frames the stream with the
 live ``CONFIG.MODE``. While a window is pending or open it uses the copy taken
 at START. When the
-mode in use changes (a write to CONFIG while idle, an AXI reset while idle, or
-a START whose copy differs), the intake becomes not aligned, because the RE
-count of the current symbol no longer fits. Software therefore writes CONFIG
+mode in use changes (by a write to CONFIG or an AXI reset while idle, at
+START, or when a window closes or a pending window is cancelled), the intake
+becomes not aligned, because the RE count of the current symbol no longer
+fits. The intake stays aligned when the value stays the same. Software therefore writes CONFIG
 before the subframe that precedes the window.
 
 Detection window
@@ -110,8 +111,9 @@ Otherwise the core copies ``CONFIG``, ``FREQ``, ``ROOT`` and ``THRESHOLD`` into
 its own registers and the window becomes pending. A write accepted after the
 START write therefore never changes the window that START opens.
 
-A pending window opens at the first RE accepted while the intake is aligned and
-at k = 0, l = 0, so every window starts at a subframe boundary. REs accepted
+A pending window opens at the first RE that is accepted while the intake is
+aligned and at k = 0, l = 0, and that keeps the framing, so every window
+starts at a subframe boundary. REs accepted
 outside an open window are discarded, but their markers are still tracked.
 The window's subframes are counted c = 1, 2, 3, and so on. At the opening
 every energy entry reads 0 until its first pair completes.
@@ -121,6 +123,12 @@ requests the close: the next decision reports absent unless it is detected or
 error, and closes the window. STOP has no effect while no window is pending
 or open, and a STOP that arrives while the window is pending cancels it
 without a decision.
+
+A STOP whose write is accepted at least three clk_core cycles before
+``dec_valid`` rises applies to that decision, and a later one to the next. A
+window closes, and ``STATUS.BUSY`` falls, at the edge that ends the
+``dec_valid`` pulse of its closing decision. A START accepted from that edge
+on is taken.
 
 Work that the lanes have already taken from a subframe after the closing
 subframe is discarded: it produces no decision and writes no energy.
@@ -253,7 +261,8 @@ maximum duration. ``BEST_ENERGY`` and ``NOISE`` hold E_max and W of the last
 decision.
 
 A subframe with a framing error gives the decision error as soon as the
-subframes before it are decided. Its REs after the error are discarded, and it
+subframes before it are decided. It leaves at most SLOTS·N + 128 clk_core
+cycles after the offending RE is accepted. Its REs after the error are discarded, and it
 writes no energy. The error decision reports the count c of that subframe,
 and ``BEST_ENERGY`` and ``NOISE`` read 0 after it.
 
