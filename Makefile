@@ -77,12 +77,14 @@ signoff:
 check-floorplan: $(OUT)/4_place.odb check-floorplan-only
 
 check-floorplan-only:
+	@echo "check_floorplan: checking $(LEVEL)"
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # spare cell clusters, their clocks and the metal revision ties
 check-spares: $(OUT)/4_place.odb check-spares-only
 
 check-spares-only:
+	@echo "check_spares: checking $(LEVEL)"
 	$(OPENROAD) scripts/check_spares.tcl
 
 # supply connectivity and static drop on the globally routed database
@@ -103,6 +105,7 @@ check-clocks-only:
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
+	    echo "check_clocks: checking $(LEVEL) $$corner $$mode"; \
 	    CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	  done; \
 	done; \

@@ -52,12 +52,13 @@ set digits [dict get {asap7 1 sg13g2 3} $kit]
 set failures 0
 set label "$level $corner $mode"
 
-proc report_check {name passed detail} {
+# Report one item under its key, which signoff/pending can name
+proc report_check {key passed detail} {
   global failures label
   if {$passed} {
-    puts "PASS  $label $name: $detail"
+    puts "PASS  $key  $label: $detail"
   } else {
-    puts "FAIL  $label $name: $detail"
+    puts "FAIL  $key  $label: $detail"
     incr failures
   }
 }
@@ -98,7 +99,7 @@ foreach clock {clk_core clk_axi} {
   set text [format "%d registers, latency min %.*f max %.*f mean %.*f, skew %.*f %s" \
     $count $digits $low $digits $high $digits $mean $digits [expr {$high - $low}] $unit]
   append text ", $missing registers without a rising clock edge"
-  report_check "$clock insertion" [expr {$count > 0 && $missing == 0}] $text
+  report_check $clock.insertion [expr {$count > 0 && $missing == 0}] $text
 }
 
 # Compare the mean insertion at the registers that capture a path from the
@@ -116,7 +117,7 @@ proc crossing_pins {from to} {
 lassign [summarize [crossing_pins clk_axi clk_core]] core_count - - core_mean
 lassign [summarize [crossing_pins clk_core clk_axi]] axi_count - - axi_mean
 set difference [expr {$core_mean - $axi_mean}]
-report_check "crossing balance" [expr {$core_count > 0 && $axi_count > 0 && abs($difference) <= $limit}] \
+report_check crossing_balance [expr {$core_count > 0 && $axi_count > 0 && abs($difference) <= $limit}] \
   [format "clk_core mean %.*f at %d registers, clk_axi mean %.*f at %d registers, difference %.*f %s, limit %s" \
     $digits $core_mean $core_count $digits $axi_mean $axi_count $digits $difference $unit $limit]
 
@@ -192,7 +193,7 @@ foreach clock {clk_core clk_axi} {
     }
   }
   lassign [summarize $port_pins] port_count port_low port_high port_mean
-  report_check "$clock port registers" [expr {$port_count > 0}] \
+  report_check $clock.port_registers [expr {$port_count > 0}] \
     [format "%d registers, latency min %.*f max %.*f mean %.*f %s" \
       $port_count $digits $port_low $digits $port_high $digits $port_mean $unit]
   # Report the spare flip-flops apart. They have no timed path until a fix
@@ -210,18 +211,18 @@ foreach clock {clk_core clk_axi} {
   }
   if {[llength $spare_pins]} {
     lassign [summarize $spare_pins] count low high mean
-    report_check "$clock spare flip-flops" [expr {$count == [llength $spare_pins]}] \
+    report_check $clock.spare_flops [expr {$count == [llength $spare_pins]}] \
       [format "%d registers, latency min %.*f max %.*f mean %.*f, %+.*f %s from the port registers' mean, not held to the lane skew" \
         $count $digits $low $digits $high $digits $mean $digits [expr {$mean - $port_mean}] $unit]
   }
   foreach region [lsort [dict keys $by_region]] {
     lassign [summarize [dict get $by_region $region]] count low high mean
     set offset [expr {$mean - $port_mean}]
-    report_check "$clock region $region" [expr {$count > 0 && abs($offset) <= $region_limit}] \
+    report_check $clock.region.$region [expr {$count > 0 && abs($offset) <= $region_limit}] \
       [format "%d registers, latency min %.*f max %.*f mean %.*f, %+.*f %s from the port registers' mean, limit %s" \
         $count $digits $low $digits $high $digits $mean $digits $offset $unit $region_limit]
     if {[string match lane_* $region]} {
-      report_check "$clock skew in $region" [expr {$high - $low <= $limit}] \
+      report_check $clock.skew.$region [expr {$high - $low <= $limit}] \
         [format "%.*f %s, limit %s" $digits [expr {$high - $low}] $unit $limit]
     }
   }
@@ -252,10 +253,10 @@ proc registers_below {inst} {
 if {$kit eq "sg13g2"} {
   set tap_names [lsort -dictionary [lmap inst [$block getInsts] {expr {[regexp {^clk_\w+_tap_\d+$} [$inst getName]] ? [$inst getName] : [continue]}}]]
   set taps [lmap name $tap_names {$block findInst $name}]
-  report_check "taps" [expr {[llength $taps] > 0}] "[llength $taps] taps"
+  report_check taps [expr {[llength $taps] > 0}] "[llength $taps] taps"
   foreach tap $taps {
     lassign [summarize [registers_below $tap]] count low high mean missing
-    report_check "[$tap getName] insertion" [expr {$count > 0 && !$missing}] \
+    report_check [$tap getName].insertion [expr {$count > 0 && !$missing}] \
       [format "%d registers, latency min %.*f max %.*f mean %.*f, skew %.*f %s" \
         $count $digits $low $digits $high $digits $mean $digits [expr {$high - $low}] $unit]
   }
@@ -280,7 +281,7 @@ if {$kit eq "sg13g2"} {
     }
   }
   set trunk_limit [dict get {asap7 60 sg13g2 0.150} $kit]
-  report_check "trunk slew" [expr {$checked > 0 && $worst <= $trunk_limit}] \
+  report_check trunk_slew [expr {$checked > 0 && $worst <= $trunk_limit}] \
     [format "%d trunk pins, worst %.*f %s at %s, limit %s %s" $checked $digits $worst $unit $worst_pin $trunk_limit $unit]
 }
 
@@ -319,9 +320,9 @@ foreach inst [get_cells *] {
 }
 set text [format "%d clock-tree pins, worst %.*f %s at %s" $checked $digits $worst $unit $worst_pin]
 if {$slew_limit eq ""} {
-  report_check "clock-tree slew" [expr {$checked > 0}] "$text, no clock-path limit in the constraints"
+  report_check clock_tree_slew [expr {$checked > 0}] "$text, no clock-path limit in the constraints"
 } else {
-  report_check "clock-tree slew" [expr {$checked > 0 && $over == 0}] "$text, $over over the limit of $slew_limit $unit"
+  report_check clock_tree_slew [expr {$checked > 0 && $over == 0}] "$text, $over over the limit of $slew_limit $unit"
 }
 
 # Hold the register clock pins to the sign-off clock-pin slew limit, which
@@ -341,12 +342,12 @@ foreach pin $pins {
     incr over
   }
 }
-report_check "register clock-pin slew" [expr {[llength $pins] > 0 && $over == 0}] \
+report_check register_clock_pin_slew [expr {[llength $pins] > 0 && $over == 0}] \
   [format "%d register clock pins, worst %.*f %s at %s, %d over %s %s" \
     [llength $pins] $digits $worst $unit $worst_pin $over $pin_limit $unit]
 
 if {$failures} {
-  puts "check_clocks: $failures checks failed for $label on $database"
+  puts "check_clocks: $failures failed items for $label on $database"
   exit 1
 }
-puts "check_clocks: all checks passed for $label on $database"
+puts "check_clocks: no failed items for $label on $database"

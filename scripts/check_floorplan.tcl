@@ -11,12 +11,13 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-proc report_check {name passed detail} {
+# Report one item under its key, which signoff/pending can name
+proc report_check {key passed detail} {
   global failures
   if {$passed} {
-    puts "PASS  $name: $detail"
+    puts "PASS  $key  $::level: $detail"
   } else {
-    puts "FAIL  $name: $detail"
+    puts "FAIL  $key  $::level: $detail"
     incr failures
   }
 }
@@ -173,7 +174,7 @@ report_check scan [expr {$flops > 0 && ![llength $plain]}] \
   "[llength $plain] of $flops flip-flops without scan outside the reset synchronizers and the $spare_flops spare flip-flops [join [lrange $plain 0 4] {; }]"
 
 if {$failures} {
-  puts "check_floorplan: $failures checks failed on $database"
+  puts "check_floorplan: $failures failed items for $level on $database"
   exit 1
 }
-puts "check_floorplan: every check passed on $database"
+puts "check_floorplan: no failed items for $level on $database"

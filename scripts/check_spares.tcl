@@ -22,12 +22,13 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set failures 0
 
-proc report_check {name passed detail} {
+# Report one item under its key, which signoff/pending can name
+proc report_check {key passed detail} {
   global failures
   if {$passed} {
-    puts "PASS  $name: $detail"
+    puts "PASS  $key  $::level: $detail"
   } else {
-    puts "FAIL  $name: $detail"
+    puts "FAIL  $key  $::level: $detail"
     incr failures
   }
 }
@@ -502,7 +503,7 @@ report_check revision [expr {![llength $problems]}] \
 # Summarize
 set summary [format "%d clusters, farthest point %s, %s, %s, leakage %s" $cluster_count $farthest_text $flop_text $area_text $leakage_text]
 if {$failures} {
-  puts "check_spares: FAIL $level, $failures checks on $database: $summary"
+  puts "check_spares: $failures failed items for $level on $database: $summary"
   exit 1
 }
-puts "check_spares: PASS $level on $database: $summary"
+puts "check_spares: no failed items for $level on $database: $summary"

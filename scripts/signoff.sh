@@ -13,17 +13,48 @@ summary=$logs/summary.txt
 failed=$logs/failed
 : > "$summary"
 
-# Record one verdict, and fail the run unless signoff/pending lists it
+# Record one verdict, and fail the run
 verdict() {
   local key=$1 code=$2 detail=$3
   if [ "$code" -eq 0 ]; then
     echo "signoff: PASS $key $detail" | tee -a "$summary"
-  elif grep -q "^$key[[:space:]]" signoff/pending; then
-    echo "signoff: FAIL $key (pending) $detail" | tee -a "$summary"
   else
-    echo "signoff: FAIL $key (not pending) $detail" | tee -a "$summary"
+    echo "signoff: FAIL $key $detail" | tee -a "$summary"
     touch "$failed"
   fi
+}
+
+# Decide whether signoff/pending names every failed item of an own check's
+# log. Only a check that reports items by key can be pending: every run
+# that the log opens with "NAME: checking" must close with its count of
+# failed items, every FAIL line must carry a key, and each key must stand
+# in signoff/pending as LEVEL.NAME.KEY. A crash, an unkeyed failure or an
+# unlisted item fails the check.
+pending_items() {
+  local level=$1 name=$2 log=$3
+  local started ended counted failures keyed keys key unlisted=""
+  started=$(grep -c "^$name: checking " "$log")
+  ended=$(grep -cE "^$name: ([0-9]+ failed|no failed) items " "$log")
+  counted=$(sed -nE "s/^$name: ([0-9]+) failed items .*/\1/p" "$log" | awk '{sum += $1} END {print sum + 0}')
+  failures=$(grep -c "^FAIL" "$log")
+  keyed=$(grep -cE '^FAIL  [A-Za-z0-9_.]+  ' "$log")
+  keys=$(sed -nE 's/^FAIL  ([A-Za-z0-9_.]+)  .*/\1/p' "$log" | sort -u)
+  if [ "$started" -eq 0 ] || [ "$started" -ne "$ended" ]; then
+    echo "not pending: $ended of $started runs ended"
+    return 1
+  fi
+  if [ "$failures" -eq 0 ] || [ "$failures" -ne "$counted" ] || [ "$failures" -ne "$keyed" ]; then
+    echo "not pending: $failures FAIL lines, $keyed with a key, $counted failed items counted"
+    return 1
+  fi
+  for key in $keys; do
+    awk -v key="$level.$name.$key" '$1 == key {found = 1} END {exit !found}' signoff/pending || unlisted="$unlisted $key"
+  done
+  if [ -n "$unlisted" ]; then
+    echo "not pending:$unlisted"
+    return 1
+  fi
+  echo "pending:" $keys
 }
 
 build() {
@@ -38,9 +69,15 @@ build() {
 own() {
   local level=$1 name=$2
   shift 2
+  local log=$logs/$level.$name.log items
   echo "signoff: $level $name"
-  env LEVEL=$level "$@" > "$logs/$level.$name.log" 2>&1
-  verdict "$level.$name" $? "log $logs/$level.$name.log"
+  if env LEVEL=$level "$@" > "$log" 2>&1; then
+    verdict "$level.$name" 0 "log $log"
+  elif items=$(pending_items $level $name "$log"); then
+    echo "signoff: FAIL $level.$name ($items) log $log" | tee -a "$summary"
+  else
+    verdict "$level.$name" 1 "($items) log $log"
+  fi
 }
 
 # Run the sign-off command on a built level, then the project's own checks.

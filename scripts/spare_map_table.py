@@ -16,7 +16,7 @@ import sys
 CLUSTER = re.compile(
     r"^(spare_\d+)\s+(\S+)\s+box ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) um, "
     r"centre ([\d.]+) ([\d.]+), (\d+) cells: (.*); ties (.*)$")
-VERDICT = re.compile(r"^check_spares: PASS (.*)$")
+VERDICT = re.compile(r"^check_spares: no failed items for (.*)$")
 
 
 def read_log(path):
@@ -64,7 +64,7 @@ def main(arguments):
             print(f"     - {x0}, {y0}, {x1}, {y1}")
         print()
         print(f"Each cluster: {count} cells, {cells}; ties {ties}. "
-              f"check_spares: {verdict}.")
+              f"check_spares passed for {verdict}.")
         print()
 
 
