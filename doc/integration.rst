@@ -522,8 +522,10 @@ divider.
      - clk_core, rising
    * - ``scan_in[15]``, ``scan_out[15]``
      - clk_axi, rising
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_mode``
      - none, constant in each mode
+   * - ``scan_en``
+     - 0 in func; in shift clk_core, rising, with the scan budget
    * - ``rst_core_n``, ``rst_axi_n``
      - asserted asynchronously, released through the macro's own
        synchronizer on clk_core or clk_axi
@@ -743,6 +745,12 @@ the mean arrival, and an output can change right after it.
      - 4.0 ns
      - 4.340 ns
      - 16.0 ns
+   * - ``scan_en``, 40% of the period in shift
+     - clk_core
+     - held at 0
+     - 4.0 ns
+     - held at 0
+     - 16.0 ns
    * - ``rst_core_n``, ``rst_axi_n``, from the pin to the synchronizer, half a
        clk_core period
      - none
@@ -752,15 +760,12 @@ the mean arrival, and an output can change right after it.
      - 20.0 ns
 
 The reset bound is a maximum delay inside the macro, without clock latency,
-and the reset pins have no hold check because they are asynchronous. The
-constraints also give ``scan_en`` and ``scan_mode`` the scan delay. Both are
-held at 0 in functional mode, and ``scan_mode`` at 1 in shift mode.
-``scan_en`` is held at 1 in SG13G2's shift mode, but left free in ASAP7's,
-so that its paths to the scan flip-flops and clock gates are timed there at
-the shift clock with the scan delay as budget. ASAP7's timer passes no rising
-edge through the kit's clock gate while its test enable is constant 1, so a
-constant ``scan_en`` would leave the gated registers without a clock in
-shift.
+and the reset pins have no hold check because they are asynchronous.
+``scan_en`` and ``scan_mode`` are held at 0 in functional mode. In shift
+mode ``scan_mode`` is held at 1, and ``scan_en`` is timed on both kits as
+an input of clk_core with the scan budget, so that its paths to every scan
+flip-flop and clock gate test enable meet setup and hold at the shift clock.
+Drive it in your chip as such an input.
 
 .. list-table:: Conditions of the budgets
    :header-rows: 1
