@@ -298,20 +298,22 @@ clock gate models, and cases were worked by hand.
    * - L2
      - The same model fault acts in release 1.1's shift mode, whose
        constraints hold ``scan_en`` at 1. The flow's timer and the clock
-       check then give about 9,700 gated registers no clock in shift, and
-       the paths from ``scan_en`` are timed in no mode. Measured with
-       ``scan_en`` free, 21 of those paths miss hold by up to 45.1 ps at
-       SS on release 1.1's database.
+       check then give about 9,700 gated ASAP7 registers no clock in
+       shift, and on both kits the paths from ``scan_en`` are timed in no
+       mode. Measured with ``scan_en`` free, 21 of those paths miss hold
+       by up to 45.1 ps at SS on release 1.1's ASAP7 database.
      - high
-     - ASAP7's shift constraints leave ``scan_en`` free, with the reason
-       beside the line, so the scan, functional and ``scan_en`` paths are
-       timed at the shift clock. Global routing and the ECO repair shift
-       hold.
-     - run record Shift timing on ASAP7: the sign-off command's shift
-       hold at every corner and the clock check's insertion rows on the
-       rebuilt database; run record Release 1.2: shift hold +5.7 ps at
-       FF and 0 registers without a rising clock edge on both ASAP7
-       levels
+     - The shift constraints of both kits leave ``scan_en`` free, with
+       the reason beside the line, so the scan, functional and ``scan_en``
+       paths are timed at the shift clock, and the sign-off configurations
+       give ``scan_en`` the scan budget. Global routing and the ECO repair
+       shift hold.
+     - run record SG13G2 scan enable timing and item-keyed pending rows
+       (release 1.3 run): shift hold +6.0 ps at FF on wus_asap7, +35.7 ps
+       at fast on wus_sg13g2 with 11,842 ``scan_en`` endpoints timed
+       (worst +0.515 ns), and 0 registers without a rising clock edge on
+       every level; no pending row names the clock check's insertion
+       items
    * - L3
      - With the fanout limit of 8, eight taps of eight branch drivers of
        four gates carry at most 256 of SG13G2's 341 gates, so bounded

@@ -761,10 +761,70 @@ overflow and DRC are not measured before the clock tree and routing.
      - 3 M3 corner spacings on the moved net
      - 9,793 um2 (65.2%)
      - metal_trial.rst
+   * - release13-asap7
+     - wus_asap7
+     - make signoff from an empty build folder at 2ce93fa with --record, SIGNOFF PASS; release bars stopped on a full disk
+     - +15.7 ps (sign-off, SS)
+     - 0
+     - +6.0 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 9,777 um2 (65.4%)
+     - release_1_3.rst
+   * - release13-asap7-eco
+     - wus_asap7_eco
+     - leakage ECO in the same make signoff, SIGNOFF PASS
+     - +5.2 ps (sign-off, SS)
+     - 0
+     - +5.0 ps FF
+     - 0
+     - 0 router, 0 deck
+     - 9,777 um2 (65.4%)
+     - release_1_3.rst
+   * - release13-sg13g2
+     - wus_sg13g2
+     - make signoff from an empty build folder at 2ce93fa with --record, SIGNOFF PASS, utilization 68.01% over the floorplan check's 68%
+     - +0.036 ns (sign-off, slow)
+     - 0
+     - +35.7 ps fast
+     - 0
+     - 0 router, 0 deck
+     - 1,336,930 um2 (68.01%)
+     - release_1_3.rst
+   * - release13b-asap7
+     - wus_asap7
+     - make signoff from an empty build folder at 12c5ca0 with --record, SIGNOFF PASS, every figure as release13-asap7; then --release, SIGNOFF PASS
+     - +15.7 ps (sign-off, SS)
+     - 0
+     - +6.0 ps FF
+     - 0
+     - 0 router, 0 deck (16,504 stock markers)
+     - 9,777 um2 (65.4%)
+     - scan_enable_sg13g2.rst
+   * - release13b-asap7-eco
+     - wus_asap7_eco
+     - leakage ECO in the same make signoff, SIGNOFF PASS
+     - +5.2 ps (sign-off, SS)
+     - 0
+     - +5.0 ps FF
+     - 0
+     - 0 router, 0 deck (16,504 stock markers)
+     - 9,777 um2 (65.4%)
+     - scan_enable_sg13g2.rst
+   * - release13b-sg13g2
+     - wus_sg13g2
+     - make signoff from an empty build folder at 12c5ca0 with --record, scan_en timed in shift; SIGNOFF PASS, make signoff exit 1 on the unlisted own item clk_core.region.west_end; every layout figure of its record equal to release13-sg13g2's
+     - +0.036 ns (sign-off, slow)
+     - 0
+     - +35.7 ps fast
+     - 0
+     - 0 router, 0 deck
+     - 1,336,928 um2 (68.01%)
+     - scan_enable_sg13g2.rst
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares each run with. It is written by ``signoff run --record``, last in the release 1.2 run
-(release12-asap7, release12-asap7-eco and release12-sg13g2).
+compares each run with. It is written by ``signoff run --record``, last in the release 1.3 run
+at 12c5ca0 (release13b-asap7, release13b-asap7-eco and release13b-sg13g2).
 
 The excerpts ``wus_asap7_place_worst.txt`` and ``wus_sg13g2_place_worst.txt``
 hold the worst path of each placed level and the next ones' end points.

@@ -43,7 +43,7 @@ wus_sg13g2,core_area_um2,1.96565e+06
 wus_sg13g2,decision_margin_cycles,45
 wus_sg13g2,die_area_um2,2.04788e+06
 wus_sg13g2,excepted_endpoints,2034
-wus_sg13g2,exceptions,6
+wus_sg13g2,exceptions,5
 wus_sg13g2,hold_slack_ns,0.035667
 wus_sg13g2,lane_symbol_cycles,768
 wus_sg13g2,max_delays_ns,22.7127
@@ -51,5 +51,5 @@ wus_sg13g2,period_ns,5.42534
 wus_sg13g2,power_mw,75.0677
 wus_sg13g2,setup_slack_ns,0.03612
 wus_sg13g2,synth_cells,56900
-wus_sg13g2,timed_endpoints,46752
+wus_sg13g2,timed_endpoints,58594
 wus_sg13g2,wire_length_um,4.30972e+06
