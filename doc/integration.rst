@@ -19,37 +19,38 @@ interface specification gives in full.
    * - wus_asap7_eco
      - ASAP7
      - the ASAP7 deliverable, the leakage-recovery ECO of wus_asap7
-     - release 1.2 run, b3b5329
+     - release 1.3 run, 12c5ca0
      - SIGNOFF PASS, with the project's clock check open
    * - wus_asap7
      - ASAP7
      - the closed database under the ECO
-     - release 1.2 run, b3b5329
+     - release 1.3 run, 12c5ca0
      - SIGNOFF PASS, with the project's clock check open
    * - wus_sg13g2
      - IHP SG13G2
      - the SG13G2 deliverable
-     - release 1.2 run, b3b5329
-     - SIGNOFF PASS, with the project's clock check open
+     - release 1.3 run, 12c5ca0
+     - SIGNOFF PASS, with the project's clock and floorplan checks open
 
-These are release 1.2. It times every ASAP7 register in shift, with
-``scan_en`` free (section Scan), and keeps the clock networks of release
-1.1. The sign-off command passes on every level, in the release 1.2 run's
-``make signoff`` and with its release bars. The macros are still not
-signed off as a whole, because the project's own clock check misses the
-skew within a lane on every level, and on SG13G2 also the trunk slew and
-the crossing balance by a few picoseconds. The open items are listed at
-the end, each with its effect on integration.
+These are release 1.3. It adds spare cell clusters and a metal
+revision on both kits (section Spare cells and the metal revision), and
+times ``scan_en`` in shift on both kits with the scan budget (section Port
+budgets). The sign-off command passes on every level in the release 1.3
+run's ``make signoff``, and with its release bars on the ASAP7 levels.
+The macros are still not signed off as a whole, because the project's own
+clock check misses the skew within a lane on every level, and on SG13G2
+also the west end's mean insertion in shift and the register clock-pin
+slew, while the SG13G2 floorplan check misses the utilization by 0.01
+points. The open items are listed at the end, each with its effect on
+integration.
 
-Each measured figure below comes from the release 1.2 run, which built
-every level from an empty build folder at release commit b3b5329 (run
-record Release 1.2), unless it names another run. The LEF abstracts of
-all levels are the same files as in release 1.1, so the pin, supply and
-obstruction tables hold for both releases. Sign-off figures are from the
-sign-off command's reports on the final databases. Clock, scan, reset,
-floorplan, Vt and TopMetal2 figures are from the project's own checks on
-the same databases and their hand-off views. Each figure stands in one
-table only.
+Each measured figure below comes from the release 1.3 run, which built
+every level from an empty build folder at commit 12c5ca0 (run record SG13G2
+scan enable timing and item-keyed pending rows), unless it names another
+run. Sign-off figures are from the sign-off command's reports on the final
+databases. Clock, scan, reset, floorplan, Vt and TopMetal2 figures are from
+the project's own checks on the same databases and their hand-off views.
+Each figure stands in one table only.
 
 Outline and orientation
 -----------------------
@@ -111,7 +112,7 @@ lists every obstruction box, which with the openings at the pins runs to
 hundreds of boxes per layer, so the obstruction tables summarize that list by
 layer. Check them against it when the views change. wus_asap7_eco keeps the
 outline, pins and supply grid of wus_asap7, and the script gives the same
-tables on its abstract (release run, 749f180), so the wus_asap7 tables
+tables on its abstract (release 1.3 run, 12c5ca0), so the wus_asap7 tables
 serve it.
 
 Each data pin meets one cell inside the macro, and each clock pin drives the
@@ -126,7 +127,7 @@ answers only OKAY or SLVERR.
 wus_asap7
 ~~~~~~~~~
 
-.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), release runs 1.0 to 1.2
+.. list-table:: Signal pins of wus_asap7 (LEF abstract, 307.8 x 51.3 um), release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Group
@@ -159,7 +160,7 @@ wus_asap7
      - north
      - M5
      - 9
-     - x 151.308 to 161.484
+     - x 151.308 to 161.388
      - 0.024 x 0.084
    * - AXI4-Lite
      - ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_arvalid``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_awvalid``, ``axi_bready``, ``axi_rready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``
@@ -167,7 +168,7 @@ wus_asap7
      - north
      - M5
      - 71
-     - x 151.020 to 208.524
+     - x 150.924 to 208.428
      - 0.024 x 0.084
    * - AXI4-Lite
      - ``axi_arready``, ``axi_awready``, ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``, ``axi_wready``
@@ -218,7 +219,7 @@ wus_asap7
      - y 24.780 to 26.604
      - 0.024 x 0.084
 
-.. list-table:: Supply pins of wus_asap7, release runs 1.0 to 1.2
+.. list-table:: Supply pins of wus_asap7, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Net
@@ -240,7 +241,7 @@ wus_asap7
      - 5.400
      - x 4.980 to 303.580, y 1.071 to 50.229
 
-.. list-table:: Obstructions of wus_asap7, release runs 1.0 to 1.2
+.. list-table:: Obstructions of wus_asap7, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Layers
@@ -264,7 +265,7 @@ wus_asap7
 wus_sg13g2
 ~~~~~~~~~~
 
-.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release runs 1.1 and 1.2
+.. list-table:: Signal pins of wus_sg13g2 (LEF abstract, 2862.08 x 715.52 um), release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Group
@@ -305,7 +306,7 @@ wus_sg13g2
      - north
      - Metal2
      - 71
-     - x 1378.080 to 1930.080
+     - x 1378.080 to 1929.120
      - 0.200 x 0.720
    * - AXI4-Lite
      - ``axi_arready``, ``axi_awready``, ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``, ``axi_wready``
@@ -356,7 +357,7 @@ wus_sg13g2
      - y 349.860 to 365.820
      - 0.200 x 0.720
 
-.. list-table:: Supply pins of wus_sg13g2, release runs 1.1 and 1.2
+.. list-table:: Supply pins of wus_sg13g2, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Net
@@ -378,7 +379,7 @@ wus_sg13g2
      - 50.400
      - x 29.080 to 2804.680, y 11.120 to 703.710
 
-.. list-table:: Obstructions of wus_sg13g2, release runs 1.1 and 1.2
+.. list-table:: Obstructions of wus_sg13g2, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Layers
@@ -417,7 +418,7 @@ reach past the pins.
 On SG13G2 the pins are on TopMetal1, and TopMetal2 is left to the chip. Run
 your TopMetal2 straps across the macro and drop TopVia2 onto each TopMetal1
 strap that they cross. The macro holds no TopMetal2 shape (project check
-``check_top_metal2`` on the GDS of the release 1.2 run, b3b5329), so
+``check_top_metal2`` on the GDS of the release 1.3 run, 12c5ca0), so
 every TopMetal2 line over it is yours, and you must check the kit's rule
 TM2.bR on it. The rule keeps two TopMetal2 lines at least 5 um apart where
 either of them is wider than 5 um and they run side by side for more than
@@ -433,7 +434,7 @@ the part inside the macro, static, at the typical corner, with the power of
 the workload below and an ideal supply on each pin shape. The rest of the
 limit is left to the chip, at each strap.
 
-.. list-table:: Static IR drop per rail, sign-off command, release 1.2 run, b3b5329
+.. list-table:: Static IR drop per rail, sign-off command, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Level
@@ -444,33 +445,33 @@ limit is left to the chip, at each strap.
    * - wus_asap7
      - VDD
      - 3% of 0.70 V, 21.0 mV
-     - 0.50%, 3.51 mV
-     - 2.50%, 17.5 mV
+     - 0.54%, 3.75 mV
+     - 2.46%, 17.3 mV
    * - wus_asap7
      - VSS
      - 3% of 0.70 V, 21.0 mV
-     - 0.39%, 2.73 mV
-     - 2.61%, 18.3 mV
+     - 0.42%, 2.93 mV
+     - 2.58%, 18.1 mV
    * - wus_sg13g2
      - VDD
      - 2% of 1.20 V, 24.0 mV
-     - 0.06%, 0.72 mV
+     - 0.06%, 0.78 mV
+     - 1.94%, 23.2 mV
+   * - wus_sg13g2
+     - VSS
+     - 2% of 1.20 V, 24.0 mV
+     - 0.06%, 0.68 mV
      - 1.94%, 23.3 mV
-   * - wus_sg13g2
-     - VSS
-     - 2% of 1.20 V, 24.0 mV
-     - 0.05%, 0.66 mV
-     - 1.95%, 23.3 mV
    * - wus_asap7_eco
      - VDD
      - 3% of 0.70 V, 21.0 mV
-     - 0.50%, 3.51 mV
-     - 2.50%, 17.5 mV
+     - 0.54%, 3.75 mV
+     - 2.46%, 17.3 mV
    * - wus_asap7_eco
      - VSS
      - 3% of 0.70 V, 21.0 mV
-     - 0.39%, 2.71 mV
-     - 2.61%, 18.3 mV
+     - 0.42%, 2.91 mV
+     - 2.58%, 18.1 mV
 
 Clocks
 ------
@@ -535,7 +536,7 @@ pins of its flip-flops. Balance each clock pin in your tree as a sink with the
 mean insertion below, because the port budgets count from that mean. The
 spread is the range over all flip-flops of the clock.
 
-.. list-table:: Clock insertion delay, release 1.2 run, b3b5329
+.. list-table:: Clock insertion delay, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Level
@@ -547,75 +548,75 @@ spread is the range over all flip-flops of the clock.
    * - wus_asap7
      - clk_core
      - SS
-     - 566.6 ps
-     - 549.1 ps, 589.8 ps
-     - 40.7 ps
+     - 552.5 ps
+     - 535.2 ps, 580.5 ps
+     - 45.4 ps
    * - wus_asap7
      - clk_core
      - TT
-     - 415.4 ps
+     - 405.1 ps
      - not measured
      - not measured
    * - wus_asap7
      - clk_core
      - FF
-     - 329.4 ps
-     - 312.2 ps, 353.1 ps
-     - 40.8 ps
+     - 321.2 ps
+     - 308.2 ps, 342.0 ps
+     - 33.8 ps
    * - wus_asap7
      - clk_axi
      - SS
-     - 567.5 ps
-     - 558.8 ps, 592.4 ps
-     - 33.6 ps
+     - 548.4 ps
+     - 540.8 ps, 566.6 ps
+     - 25.8 ps
    * - wus_asap7
      - clk_axi
      - TT
-     - 415.9 ps
+     - 401.1 ps
      - not measured
      - not measured
    * - wus_asap7
      - clk_axi
      - FF
-     - 327.7 ps
-     - 319.1 ps, 351.2 ps
-     - 32.1 ps
+     - 315.5 ps
+     - 309.2 ps, 332.5 ps
+     - 23.3 ps
    * - wus_sg13g2
      - clk_core
      - slow
-     - 1.956 ns
-     - 1.803 ns, 2.109 ns
-     - 0.306 ns
+     - 2.175 ns
+     - 1.996 ns, 2.359 ns
+     - 0.363 ns
    * - wus_sg13g2
      - clk_core
      - typical
-     - 1.268 ns
+     - 1.382 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_core
      - fast
-     - 0.869 ns
-     - 0.810 ns, 0.972 ns
-     - 0.162 ns
+     - 0.937 ns
+     - 0.860 ns, 1.048 ns
+     - 0.188 ns
    * - wus_sg13g2
      - clk_axi
      - slow
-     - 1.872 ns
-     - 1.750 ns, 2.005 ns
-     - 0.255 ns
+     - 2.138 ns
+     - 2.014 ns, 2.309 ns
+     - 0.295 ns
    * - wus_sg13g2
      - clk_axi
      - typical
-     - 1.214 ns
+     - 1.361 ns
      - not measured
      - not measured
    * - wus_sg13g2
      - clk_axi
      - fast
-     - 0.831 ns
-     - 0.761 ns, 0.872 ns
-     - 0.111 ns
+     - 0.924 ns
+     - 0.858 ns, 0.991 ns
+     - 0.133 ns
 
 The mean is the sign-off command's, on its own extraction at each corner. The
 range and spread are those of the project's clock check (``make
@@ -629,7 +630,7 @@ below. Any skew that your tree leaves between the two pins adds to that
 difference. The Liberty models hold no path between the two clocks, so time
 that skew in your flat timing, with the netlist and SPEF of the macro.
 
-.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release 1.2 run, b3b5329
+.. list-table:: clk_core arrival minus clk_axi arrival at the crossing registers, clock check, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Level
@@ -639,23 +640,23 @@ that skew in your flat timing, with the netlist and SPEF of the macro.
      - Limit
    * - wus_asap7
      - SS
-     - -4.2 ps
-     - +8.9 ps
+     - +2.9 ps
+     - +9.6 ps
      - 25 ps
    * - wus_asap7
      - FF
-     - -11.4 ps
-     - +5.1 ps
+     - -0.5 ps
+     - +9.1 ps
      - 25 ps
    * - wus_sg13g2
      - slow
-     - +0.101 ns
-     - +0.101 ns
+     - +0.030 ns
+     - +0.060 ns
      - 0.100 ns
    * - wus_sg13g2
      - fast
-     - +0.033 ns
-     - +0.033 ns
+     - -0.002 ns
+     - +0.013 ns
      - 0.100 ns
 
 Resets
@@ -692,8 +693,8 @@ alone does to the other.
 In the first cycle after a domain reset ends, its ports accept transfers. The
 project's four-state reset check held both resets low for 4 clk_axi cycles on
 the final netlist of each level and found all control outputs known after
-release (release 1.2 run, b3b5329). With ``scan_mode`` high the synchronizers are bypassed, and
-each reset pin drives its domain directly.
+release (release 1.3 run, 12c5ca0). With ``scan_mode`` high the
+synchronizers are bypassed, and each reset pin drives its domain directly.
 
 Port budgets
 ------------
@@ -802,7 +803,7 @@ stitched by location, and no chain crosses between the clocks. In shift drive
 ``scan_en`` opens all clock gates, and ``scan_mode`` takes the resets straight
 from the pins. In functional mode tie both low.
 
-.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release 1.2 run, b3b5329
+.. list-table:: Scan chains, project check ``check_scan`` on the final netlist, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Chains
@@ -837,7 +838,7 @@ valid, which keeps the correlator lanes busy in each cycle. The sign-off
 command computed its power at the typical corner from the run's activity,
 which came from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the workload, typical corner, sign-off command, release 1.2 run, b3b5329
+.. list-table:: Power at the workload, typical corner, sign-off command, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Figure
@@ -845,25 +846,25 @@ which came from a simulation without cell delays, so glitch power is left out.
      - wus_sg13g2
      - wus_asap7_eco
    * - total
-     - 16.31 mW
-     - 73.43 mW
-     - 15.82 mW
+     - 16.52 mW
+     - 75.07 mW
+     - 16.04 mW
    * - internal, switching
-     - 10.71 mW, 5.54 mW
-     - 52.32 mW, 21.10 mW
-     - 10.32 mW, 5.48 mW
+     - 10.84 mW, 5.62 mW
+     - 53.64 mW, 21.41 mW
+     - 10.46 mW, 5.56 mW
    * - leakage
      - in the Vt mix and leakage table
-     - 0.0173 mW
+     - 0.0175 mW
      - in the Vt mix and leakage table
    * - clock tree, flip-flops, logic
-     - 5.09 mW, 6.01 mW, 5.22 mW
-     - 16.36 mW, 41.14 mW, 15.93 mW
-     - 5.02 mW, 5.71 mW, 5.09 mW
+     - 5.21 mW, 6.12 mW, 5.19 mW
+     - 17.62 mW, 41.72 mW, 15.73 mW
+     - 5.15 mW, 5.83 mW, 5.07 mW
    * - workload length, energy
-     - 23.71 us, 386.9 nJ
-     - 126.50 us, 9.290 uJ
-     - 23.71 us, 375.2 nJ
+     - 23.71 us, 391.9 nJ
+     - 126.50 us, 9.496 uJ
+     - 23.71 us, 380.4 nJ
 
 The ECO level wus_asap7_eco
 ---------------------------
@@ -876,30 +877,31 @@ they are. It is signed off to the same limits as wus_asap7, and it is the
 ASAP7 macro that you integrate. Its netlist, Liberty models, SPEF and power
 differ from those of wus_asap7, and its pin, supply and obstruction tables are
 those of wus_asap7. It keeps the clock tree of wus_asap7 as well. The mean
-insertion that the sign-off command reads on it is within 0.2 ps of the
-wus_asap7 figures at every corner, and its crossing balance within 0.2 ps, so
-the clock tables of wus_asap7 serve it too.
+insertion that the sign-off command reads on it in the release 1.3 run,
+12c5ca0, is within 0.2 ps of the wus_asap7 figures at every corner, and the
+crossing balance that the clock check reads is within 0.2 ps, so the clock
+tables of wus_asap7 serve it too.
 
-.. list-table:: Vt mix and leakage, before and after the ECO, release 1.2 run, b3b5329
+.. list-table:: Vt mix and leakage, before and after the ECO, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Figure
      - wus_asap7
      - wus_asap7_eco
    * - SLVT cells (at most 25%)
-     - 55, 0.09%
-     - 26, 0.04%
+     - 64, 0.10%
+     - 20, 0.03%
    * - LVT cells
-     - 30,926, 48.37%
-     - 2,883, 4.51%
+     - 31,786, 49.03%
+     - 3,691, 5.69%
    * - RVT cells (at least 30%)
-     - 32,949, 51.54%
-     - 61,021, 95.45%
+     - 32,984, 50.87%
+     - 61,123, 94.28%
    * - leakage at the workload, typical corner
-     - 59.6 uW
-     - 20.8 uW (-65.1%)
+     - 60.7 uW
+     - 21.6 uW (-64.5%)
 
-The cell counts are from the project check ``check_vt_mix``, over the 63,930
+The cell counts are from the project check ``check_vt_mix``, over the 64,834
 standard cells of wus_asap7 without tap, fill and decap cells. wus_asap7_eco
 has the same number of cells. The leakage is that of the sign-off command's
 power check, with the activity of the workload above.
@@ -920,11 +922,11 @@ half of each cluster's flip-flops hang on clk_core and half on clk_axi.
 Spares are kept from repair and sizing, stay out of the scan chains, are
 fixed in place and keep LVT on ASAP7 through the leakage ECO.
 
-.. list-table:: Spare clusters by kit, from check_spares on the final databases of run record Spare cells, metal revision and trunk rule (ASAP7 999da86, SG13G2 4e89c5a)
+.. list-table:: Spare clusters by kit, check_spares on the final databases, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Figure
-     - wus_asap7
+     - wus_asap7_eco
      - wus_sg13g2
    * - grid
      - 13 x 2, 26 clusters
@@ -942,7 +944,10 @@ fixed in place and keep LVT on ASAP7 through the leakage ECO.
      - 230.5 um, 260 um
    * - spare area, share of the core
      - 92.5 um2, 0.62%
-     - 8,383 um2, 0.43%
+     - 8,382.5 um2, 0.43%
+   * - spare leakage, share of the macro's, typical corner
+     - 0.75 uW of 19.76 uW, 3.8%
+     - 0.12 uW of 44.33 uW, 0.27%
 
 Cells are named ``spare_NN_KIND_K`` (for example ``spare_07_inverter_2``),
 and cluster NN's ties drive the nets ``spare_NN_high`` and
@@ -1142,7 +1147,7 @@ values from the flat block and only the load tables of the clock-to-output
 delays interpolate, so the differences found stay well inside it (run record
 "Hand-off views and their test").
 
-.. list-table:: Views test and models, release 1.2 run, b3b5329
+.. list-table:: Views test and models, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Figure
@@ -1158,111 +1163,82 @@ delays interpolate, so the differences found stay well inside it (run record
      - 0.006 ps
      - 0.0002 ps
    * - largest difference, clock to output, any corner
-     - 0.84 ps
-     - 1.32 ps
-     - 0.84 ps
+     - 0.92 ps
+     - 1.33 ps
+     - 0.92 ps
 
 The latest and earliest clock-to-output tables differ most at
-``axi_bvalid``, by 0.33 ns on ASAP7 at SS and 2.90 ns on SG13G2 at slow,
-because that output changes latest through its domain's reset synchronizer
-and earliest from its own register. These two figures were read on the
-views of the fifth and fourth passes (run record "Hand-off views and their
-test"), and not again on later views.
+``re_ready`` on ASAP7 at SS, by 0.34 ns, and at ``dec_valid`` on SG13G2 at
+slow, by 1.49 ns (``LEVEL_slow.lib`` against ``LEVEL_slow_min.lib`` of the
+release 1.3 run, 12c5ca0). Which paths set the latest and the earliest
+arrival at these two outputs was not traced.
 
 Each model gives each clock pin the macro's clock insertion as a clock tree
 path: the earliest and the latest arrival at the clocked pins inside the
 macro, for a rising and a falling clock edge. Balance the macro's clock
-pins in your tree against these. Release 1.2 keeps the clock networks of
-release 1.1, so they moved by up to 3.5 ps on ASAP7 and by up to
-0.027 ns on SG13G2.
+pins in your tree against these.
 
-.. list-table:: Clock tree paths of the models, rising edge (falling in brackets), release 1.1 (ec8b2c0) and 1.2 (b3b5329)
+.. list-table:: Clock tree paths of the models, rising edge (falling in brackets), release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Level and corner
      - Clock
-     - Earliest, 1.1
-     - Latest, 1.1
-     - Earliest, 1.2
-     - Latest, 1.2
+     - Earliest
+     - Latest
    * - wus_asap7, SS
      - clk_core
-     - 527.3 (572.1) ps
-     - 585.4 (672.5) ps
-     - 527.6 (568.6) ps
-     - 584.6 (672.5) ps
+     - 514.5 (556.8) ps
+     - 577.4 (649.5) ps
    * - wus_asap7, SS
      - clk_axi
-     - 545.9 (612.5) ps
-     - 594.7 (679.5) ps
-     - 543.5 (610.5) ps
-     - 592.3 (678.3) ps
+     - 526.1 (588.3) ps
+     - 567.5 (656.1) ps
    * - wus_asap7, TT
      - clk_core
-     - 387.2 (405.7) ps
-     - 434.5 (468.8) ps
-     - 384.4 (403.1) ps
-     - 435.0 (469.4) ps
+     - 377.1 (395.6) ps
+     - 424.7 (454.6) ps
    * - wus_asap7, TT
      - clk_axi
-     - 398.8 (424.5) ps
-     - 441.3 (475.1) ps
-     - 397.2 (423.0) ps
-     - 439.7 (473.5) ps
+     - 384.5 (408.8) ps
+     - 418.3 (447.5) ps
    * - wus_asap7, FF
      - clk_core
-     - 304.5 (313.3) ps
-     - 350.3 (363.5) ps
-     - 302.6 (311.4) ps
-     - 350.9 (364.2) ps
+     - 298.7 (306.7) ps
+     - 339.9 (352.3) ps
    * - wus_asap7, FF
      - clk_axi
-     - 313.4 (322.2) ps
-     - 352.9 (365.9) ps
-     - 312.2 (321.0) ps
-     - 351.7 (364.7) ps
+     - 302.6 (311.1) ps
+     - 332.3 (343.7) ps
    * - wus_sg13g2, slow
      - clk_core
-     - 1.726 (1.680) ns
-     - 2.044 (1.960) ns
-     - 1.746 (1.700) ns
-     - 2.053 (1.987) ns
+     - 1.938 (1.888) ns
+     - 2.301 (2.209) ns
    * - wus_sg13g2, slow
      - clk_axi
-     - 1.699 (1.503) ns
-     - 1.952 (1.858) ns
-     - 1.693 (1.501) ns
-     - 1.948 (1.856) ns
+     - 1.955 (1.683) ns
+     - 2.250 (2.141) ns
    * - wus_sg13g2, typical
      - clk_core
-     - 1.124 (1.102) ns
-     - 1.340 (1.295) ns
-     - 1.140 (1.116) ns
-     - 1.359 (1.318) ns
+     - 1.229 (1.215) ns
+     - 1.490 (1.440) ns
    * - wus_sg13g2, typical
      - clk_axi
-     - 1.100 (0.957) ns
-     - 1.258 (1.201) ns
-     - 1.097 (0.954) ns
-     - 1.254 (1.203) ns
+     - 1.238 (1.074) ns
+     - 1.430 (1.369) ns
    * - wus_sg13g2, fast
      - clk_core
-     - 0.777 (0.762) ns
-     - 0.936 (0.902) ns
-     - 0.790 (0.770) ns
-     - 0.952 (0.925) ns
+     - 0.839 (0.827) ns
+     - 1.028 (0.994) ns
    * - wus_sg13g2, fast
      - clk_axi
-     - 0.742 (0.639) ns
-     - 0.855 (0.816) ns
-     - 0.740 (0.637) ns
-     - 0.851 (0.818) ns
+     - 0.836 (0.718) ns
+     - 0.970 (0.925) ns
 
 The values are ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``LEVEL_CORNER.lib`` in the views of each release run; the ``_min`` models
+``LEVEL_CORNER.lib`` in the views of the run; the ``_min`` models
 carry the same values. The wus_asap7_eco models differ from those of
 wus_asap7 by at most 0.3 ps. The values differ from the register range
-of the insertion table (on SG13G2 at slow, clk_core 1.803 to 2.109 ns),
+of the insertion table (on SG13G2 at slow, clk_core 1.996 to 2.359 ns),
 which the clock check reads at the flip-flops' clock pins. Which pins the
 model writer spans was not examined.
 
@@ -1278,7 +1254,7 @@ and your flat timing must read its netlist and SPEF.
 Open items
 ----------
 
-.. list-table:: Open items of release 1.2
+.. list-table:: Open items of release 1.3
    :header-rows: 1
 
    * - Item
@@ -1287,64 +1263,60 @@ Open items
      - Effect on integration
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7
-     - lane 0 39.3 ps and lane 1 33.8 ps at SS, 32.6 ps and 32.8 ps at FF
+     - lane 0 37.1 ps and lane 1 41.4 ps at SS, 25.2 ps and 27.2 ps at FF
      - None at the pins. Sign-off timing includes the skew and passes.
    * - clock skew within a lane against 25 ps, slow and fast
      - wus_asap7_eco
-     - lane 0 39.2 ps and lane 1 33.7 ps at SS, 32.5 ps and 32.7 ps at FF
+     - lane 0 37.2 ps and lane 1 41.4 ps at SS, 25.3 ps and 27.1 ps at FF
      - None at the pins. The ECO keeps the clock tree of wus_asap7, and
        sign-off timing includes the skew and passes.
-   * - clock skew within a lane against 0.100 ns at slow
+   * - clock skew within a lane against 0.100 ns
      - wus_sg13g2
-     - lane 0 0.275 ns and lane 1 0.251 ns at slow (0.096 ns and 0.087 ns
-       at fast, within the limit), on each corner's SPEF
+     - lane 0 0.268 ns and lane 1 0.239 ns at slow, lane 1 0.136 ns at fast
      - None at the pins. Sign-off timing includes the skew.
-   * - trunk slew against the clock check's 0.150 ns
+   * - west end's mean insertion against the port registers' mean in
+       shift, against 0.150 ns
      - wus_sg13g2
-     - 0.153 ns at slow at the input of the feed stage
-       ``clk_core_trunk_east``; no register clock pin over 0.150 ns
+     - -0.159 ns at slow. In shift every scan flip-flop is a port register
+       through ``scan_en``, and the reset synchronizer of clk_core sits
+       near the clock pin. Func passes.
+     - None. Shift hold and setup pass at every corner.
+   * - register clock-pin slew against 0.150 ns at slow
+     - wus_sg13g2
+     - 3 pins at 0.1500 to 0.1504 ns, below one leaf buffer of the intake
      - None at the pins. Sign-off timing includes the slew, and the
        sign-off command's slew check passes.
-   * - whole-die skew against the release's 0.150 ns target
+   * - utilization against the floorplan's 68%
      - wus_sg13g2
-     - 0.306 ns at slow (sign-off command)
-     - None at the pins. Sign-off timing includes it.
-   * - clk_core against clk_axi at the crossing registers, slow
-     - wus_sg13g2
-     - +0.101 ns in func and shift, over the check's 0.100 ns and the
-       release's 0.075 ns target
-     - Any skew that your tree leaves between the two clock pins adds to
-       this difference, so balance them closely.
-   * - port-register skew in shift
-     - wus_asap7, wus_asap7_eco
-     - 24.9 ps against 19.7 ps in release 1.1, because every register that
-       ``scan_en`` reaches now counts as a port register; 19.5 ps in func
-     - None. The shift budget of ``scan_en`` (40% of the shift period)
-       covers it.
+     - 68.01%, with the spare clusters' 0.43 points
+     - None.
+   * - whole-die skew, insertion and clock power above release 1.2
+     - all
+     - whole-die skew 45.4 ps and 0.363 ns at slow (the sign-off command
+       counts the spare flip-flops), SG13G2 mean insertion 2.175 ns, clock
+       power 5.21 mW and 17.62 mW
+     - Balance your tree against the insertion in the timing models.
    * - the sign-off command's RTL proof on SG13G2 can fail on a loaded
        machine, when a time limit of its own makes it read the RTL another
        way
      - wus_sg13g2
-     - passed in the release 1.2 run, run record RTL proof on SG13G2
+     - passed in the release 1.3 run, run record RTL proof on SG13G2
      - None on the views. A rerun that fails this way on the same files
        reflects no change of the design.
    * - cells above the first plan estimate
      - both
-     - 57,214 and 57,086 at synthesis, against 46,000 and 30,000
+     - 57,106 and 56,900 at synthesis, against 46,000 and 30,000
      - None. The outline was fixed at RTL freeze from the real size.
 
-All figures in this table are from the release 1.2 run, b3b5329. The
-flow at that commit repeats every database and view of every level
-exactly (run records Repeatability of the flow stages and Release 1.2),
-so a rebuild of the commit gives the same views.
+All figures in this table are from the release 1.3 run, 12c5ca0.
 
-.. list-table:: What the sign-off did not cover, release 1.2 run, b3b5329
+.. list-table:: What the sign-off did not cover, release 1.3 run, 12c5ca0
    :header-rows: 1
 
    * - Item
      - Level
      - What to do in the chip
-   * - The DRC deck ran on 38 of the die's 186 windows, and 16,241 markers on
+   * - The DRC deck ran on 38 of the die's 186 windows, and 16,504 markers on
        each level in 13 rules that stock blocks break too were not judged.
      - wus_asap7 and wus_asap7_eco
      - Run the full deck on the chip with the macro's GDS.
