@@ -78,8 +78,10 @@ failed item of an own check as `LEVEL.CHECK.ITEM` with its figure, and
   `patience` does not move (runs/rtl_proof.rst).
 - Cells are above the first plan estimate (57,106 and 56,900 at
   synthesis); the specification tables them by unit and kind.
-- The trial metal-only ECO (runs/metal_trial.rst) was not run on this
-  run's databases, and no build has run on a second machine.
+- The trial metal-only ECO (eco/, flow/metal_*.tcl, `make metal`,
+  runs/metal_trial.rst) stays out of `make signoff` and CI. Its results
+  are from commit 70c8fd0 on earlier builds with spare cells; it was not
+  run on this run's databases. No build has run on a second machine.
 
 ## Targets and results
 
