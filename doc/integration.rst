@@ -36,7 +36,7 @@ These are release 1.3. It adds spare cell clusters and a metal
 revision on both kits (section Spare cells and the metal revision), and
 times ``scan_en`` in shift on both kits with the scan budget (section Port
 budgets). The sign-off command passes on every level in the release 1.3
-run's ``make signoff``, and with its release bars on wus_asap7.
+run's ``make signoff``, and with its release bars on both ASAP7 levels.
 The macros are still not signed off as a whole, because the project's own
 clock check misses the skew within a lane on every level, and on SG13G2
 also the west end's mean insertion in shift and the register clock-pin

@@ -803,7 +803,7 @@ overflow and DRC are not measured before the clock tree and routing.
      - scan_enable_sg13g2.rst
    * - release13b-asap7-eco
      - wus_asap7_eco
-     - leakage ECO in the same make signoff, SIGNOFF PASS
+     - leakage ECO in the same make signoff, SIGNOFF PASS; then --release, SIGNOFF PASS
      - +5.2 ps (sign-off, SS)
      - 0
      - +5.0 ps FF

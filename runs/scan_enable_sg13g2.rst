@@ -142,7 +142,7 @@ Verdicts
      - SIGNOFF PASS, 28 passed
    * - ``signoff run --release``, after the run
      - SIGNOFF PASS, 28 passed
-     - not finished
+     - SIGNOFF PASS, 29 passed
      - not run: its DRC alone took 8,383 s inside the run, which left no
        time for it
    * - check_scan, check_reset, check_spares, check_views
@@ -205,8 +205,7 @@ final netlist.
 Not run
 -------
 
-- ``signoff run --release`` on wus_sg13g2, and to its end on
-  wus_asap7_eco (above).
+- ``signoff run --release`` on wus_sg13g2 (above).
 - The trial metal-only ECO (run record Metal-only ECO trial) on this
   run's databases.
 - A rerun of ``make signoff`` with the added pending row. With the rows

@@ -27,10 +27,9 @@ clusters and a metal-programmable revision on both kits
 times `scan_en` in shift on both kits with the scan budget.
 
 The sign-off command gives SIGNOFF PASS on every level inside that run
-(wus_asap7 27 checks passed, wus_asap7_eco 28, wus_sg13g2 28). Of the
-release bars (`signoff run --release`) only wus_asap7's ran to its end
-(SIGNOFF PASS, 28 passed); wus_asap7_eco's was not finished and
-wus_sg13g2's not run. `make signoff` itself exited 1, because the clock check of
+(wus_asap7 27 checks passed, wus_asap7_eco 28, wus_sg13g2 28). The release
+bars (`signoff run --release`) give SIGNOFF PASS on wus_asap7 (28 passed)
+and wus_asap7_eco (29); wus_sg13g2's were not run. `make signoff` itself exited 1, because the clock check of
 wus_sg13g2 failed one item that no row of `signoff/pending` named: in
 shift, where timing `scan_en` makes every scan flip-flop a port register,
 the west end's registers sit 0.159 ns below the port registers' mean
